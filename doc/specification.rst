@@ -1,0 +1,437 @@
+.. ----------------------------------------------------------------------------
+.. specification.rst  Block specification, floorplan and clocking
+.. ----------------------------------------------------------------------------
+
+============================
+Coronet-CE specification
+============================
+
+1 Design
+========
+
+Coronet-CE is the connection-setup engine of the NIC. Two copies are placed on
+the chip, one for each network port. A connect request from the transport engine
+is looked up in a four-way, 256-set route cache, its route's four paths are
+masked against the port-health vector, a connection ID is taken from a
+512-entry free bitmap, an initial sequence range is split across the kept paths,
+and a 256-bit open descriptor is returned. A miss waits in the pending table
+while the fabric manager is asked for the route over the 32-bit control-plane
+stream. Fills, route updates and configuration arrive on the same stream. An
+update bumps its group's version, and an open that read the old version is
+replayed. What is seen at the ports is given in the Coronet-CE interface
+specification.
+
+The block is one flat level, ``coronet_ce``, on ASAP7 with metal layers M1 to M7.
+It contains eight SRAM macros and about 48,000 standard-cell instances as placed.
+The RTL is SystemVerilog. Synthesis runs in OpenROAD-flow-scripts, and the later
+stages are the project's own Tcl, each saving a database.
+
+Table 1 lists the units with their instance names, which the floorplan scripts
+use to find them.
+
+.. table:: Table 1. Units
+
+   ============ ==================== ========== =================================================
+   Instance     Module               Stages     Work
+   ============ ==================== ========== =================================================
+   u_request    ce_request_input     \-         two-entry request queue, registered req_ready
+   u_issue      ce_issue             S1         slot arbiter, descriptor credits
+   u_cache      ce_route_cache       S1 to S4   hash, tag and data macros, hit check, way select
+   u_pending    ce_pending_table     S4, S7     misses, stale opens, lookups, time-outs, replays
+   u_update     ce_update_engine     \-         control-plane messages, scrubber, post-reset sweep
+   u_select     ce_path_select       S5         health mask, kept paths
+   u_split      ce_seq_split         S5, S6     reciprocal of the weight sum, sequence lengths
+   u_ids        ce_id_alloc          S5, S7     free bitmap, free-ID queue, path counts
+   u_commit     ce_commit            S7         stale check, close checks, connection table
+   u_desc       ce_desc_fifo         \-         ten-entry descriptor FIFO, head drives desc_data
+   u_config     ce_config            \-         configuration registers
+   u_bridge     ce_cp_bridge         \-         clk_cp ports, framing, both crossing FIFOs
+   ============ ==================== ========== =================================================
+
+2 Clocks and modes
+==================
+
+The block has two clocks, asynchronous to each other in every mode. Table 2 gives
+their periods.
+
+.. table:: Table 2. Clocks
+
+   ========= =================== ============ ==================================================
+   Clock     Functional period   Shift period Registers
+   ========= =================== ============ ==================================================
+   clk_core  1.111 ns (900 MHz)  10 ns        all lookup, allocation and table logic
+   clk_cp    2.5 ns (400 MHz)    10 ns        control-plane ports and the clk_cp side of the bridge
+   ========= =================== ============ ==================================================
+
+The modes are ``func`` and ``shift``. In ``shift`` scan_en is 1 and both clocks
+run at 100 MHz. In ``func`` scan_en is 0. Uncertainty is 35 ps for setup and
+8 ps for hold in both modes. Setup closes at SS (0.63 V, 100 C), and hold closes
+at SS and at FF. The derate is 5% on cells and nets and 10% on the SRAM macros,
+whose Liberty is a single typical view.
+
+3 Resets
+========
+
+rst_core_n and rst_cp_n are asynchronous, active-low inputs. Each passes a
+two-stage synchronizer in its own domain and then resets every flop of that
+domain synchronously, because no ASAP7 scan flop has an asynchronous reset. The
+effect of each reset alone is given in the Coronet-CE interface specification,
+section 8.
+
+The minimum length follows from the longest chain that a reset must complete
+while it is asserted. The reset is first sampled by its own synchronizer, its
+status is then passed to the other domain through a status synchronizer, and
+when both resets are asserted the crossing FIFOs' pointers are cleared at the
+next edge on each side once each side sees both. Table 3 gives that chain at the
+worst phase of each clock.
+
+.. table:: Table 3. Reset chain
+
+   ============================================ ============== =============
+   Step                                         rst_core_n     rst_cp_n
+   ============================================ ============== =============
+   own synchronizer, 3 cycles of own clock      3.3 ns         7.5 ns
+   status synchronizer, 3 cycles of the other   7.5 ns         3.3 ns
+   pointer clear, one clk_cp edge at most       2.5 ns         2.5 ns
+   total                                        13.3 ns        13.3 ns
+   ============================================ ============== =============
+
+Each reset must be held low for at least 40 ns (16 clk_cp cycles, 36 clk_core
+cycles), which is three times the chain. The margin absorbs the delay of the
+reset input's buffering and lets one figure serve both resets. When both are
+asserted they must overlap by the same 40 ns.
+
+After rst_core_n is released, the update engine sweeps the 256 sets. It clears
+every tag word and writes every generation entry with version 0 and the
+DEFAULT_RANGE exponent. The sweep takes 256 clk_core cycles and is not part of
+the minimum length, since it runs after release. req_ready stays low until it
+ends, and no update-engine operation or configuration message starts before
+then, to avoid a route update being overwritten by the sweep.
+
+4 Pipeline
+==========
+
+One slot enters the pipeline per clk_core cycle. The issue arbiter takes, in
+this order, an update-engine write slot, an update-engine read slot, a ready
+replay from the pending table and a new request. The update engine runs FILL,
+UPDATE, INVALIDATE and scrub operations one at a time. Table 4 gives the stages.
+
+.. table:: Table 4. Pipeline stages
+
+   ======= ===== ==============================================================================
+   Stage   Cycle Work
+   ======= ===== ==============================================================================
+   S1 IX   1     hash, slot choice, address registers replicated beside each macro group
+   S2 RD   2     macros sample their address, closes read the connection table
+   S3 HC   3     hit check across four ways, way hit registered beside the tag macro,
+                 each data macro's 128 bits registered beside it
+   S4 WS   4     way select by AND-OR toward the centre, replacement update, misses leave
+   S5 PS   5     health mask, kept paths, weight sum and its reciprocal, ID from the queue
+   S6 SQ   6     sequence split
+   S7 CM   7     stale check, close checks, connection write, bitmap and count update,
+                 descriptor into the FIFO
+   ======= ===== ==============================================================================
+
+A request or replay is issued only while a descriptor credit is free, so a full
+descriptor FIFO never stalls a slot inside the pipeline. There are 10 credits,
+one per FIFO entry. A credit is taken as the slot leaves S1 and is returned two
+edges after its descriptor leaves the FIFO head, because the pop is registered
+before it reaches the credit count to keep desc_ready off the issue path. A
+credit is therefore out for 9 cycles (S2 to S7, the output register and the two
+return edges), and 9 credits sustain one request per cycle while desc_ready is
+high. The tenth credit is spare. A miss returns its credit when it leaves at S4,
+and a stale open returns its credit at S7.
+
+A descriptor written at edge 7 into an empty FIFO is on desc_data after that
+edge, so the uncontended hit latency is 7 cycles against the limit of 8
+(Coronet-CE interface specification, section 5.1).
+
+5 Memories
+==========
+
+Each macro sits behind its own wrapper. The kit macros carry every signal pin on
+one edge, in M4. Table 5 lists them with their words and accesses.
+
+.. table:: Table 5. Macros
+
+   ============ ================ ===== ============ =========================================== =====================================================
+   Macro        Kit cell         Count Placed (um)  Word                                        Access
+   ============ ================ ===== ============ =========================================== =====================================================
+   Tag          fakeram_256x128  1     84 x 16.72   per way: valid, tag (16), version (15)      read in S2 by opens and update read slots, written
+                                                                                                by update write slots and the sweep
+   Route data   fakeram_256x128  4     84 x 16.72   per path: valid, egress (6), entropy (20),  read in S2 by opens, written by FILL and UPDATE
+                                                    weight (5)                                  write slots
+   Generation   fakeram7_256x32  1     42 x 8.36    per group: version (15), range              read in S2 by opens and update read slots, written
+                                                    exponent (4)                                by update write slots and the sweep
+   Connection   fakeram_256x64   2     42 x 16.72   per ID: destination (24), tenant (16),      bank ID[0], row ID[8:1], read in S2 by closes,
+                                                    four egress ports (24)                      written from S7 by opens through a write buffer
+   ============ ================ ===== ============ =========================================== =====================================================
+
+Flops hold the tree replacement state (256 x 3), the free bitmap (512), each ID's
+kept-path count (512 x 2), the pending table, the descriptor FIFO and the
+configuration. Every macro read is registered in the cycle after the read, and
+no logic uses a macro output after a cycle without a read.
+
+Each connection bank has a write buffer of five entries. A write is buffered
+only when an open in S7 meets a close in S2 on the same bank. Those two slots
+were issued five cycles apart, so at most five such meetings can run back to
+back, and a sixth would need one slot to be both an open and a close.
+
+The kit's Verilog model of these macros ORs a write into the old word and drives
+X on rd_out after a cycle without ce. The project's own behavioural model of each
+macro (tb/models), in which a write replaces the word, is named in the sign-off
+configuration and used by every simulation, the four-state reset run included.
+
+6 Throughput and the sizing parameter
+=====================================
+
+The workload run offers a request every cycle. After 256 opens, each open is
+paired with a close of an older connection. 90% of opens go to 256 hot
+destinations, hot destination i being i << 16, which lies alone in set i and
+group i. These are installed before the measured window. The other 10% go to
+cold destinations, four opens each in close succession. The fabric-manager model
+answers each lookup with a FILL after 100 clk_cp cycles and sends one UPDATE of a
+hot destination every 32 clk_core cycles on average. The window is 20,000
+clk_core cycles. The run prints ``FIGURE req_per_cycle``, the requests accepted
+in the window whose status is not busy over the window's cycles, and its
+measured hit ratio.
+
+Table 6 gives the slots used per accepted request at that mix, where R is the
+number of requests accepted per cycle. Half of the requests are opens, and 10%
+of opens miss.
+
+.. table:: Table 6. Slot budget
+
+   ============================================== ==================
+   Slot use                                       Slots per request
+   ============================================== ==================
+   open or close                                  1
+   miss replay                                    0.05
+   fill, two slots per four coalesced misses      0.025
+   update, two slots per 32 cycles                0.0625 / R
+   scrub, about six slots per 512 cycles          0.012 / R
+   ============================================== ==================
+
+The slots used per cycle are R x 1.075 + 0.075, which cannot exceed one, so
+R <= 0.86 requests per cycle against the required 0.75. The cpin stream then
+carries about 0.5 words per clk_cp cycle.
+
+The pending-table depth P is the sizing parameter, with 32 planned and 16 to 48
+allowed. Misses arrive at about 0.043 per cycle and wait about 230 cycles, so
+about 10 entries are in use on average. Because misses come in fours, more than
+16 are in use in about a sixth of the cycles, and a miss that finds the table
+full is rejected with status busy. P is first limited to the depths at which the
+workload run meets 0.75 with margin. Within that range it is set after trial
+synthesis so that the placed instance count comes nearest 48,000. Logic is never
+added to reach that count. The measured figures are kept in the run records.
+
+7 Floorplan
+===========
+
+The block is a strip of about 5:1 between the transport engine to the north and
+the control-plane complex to the south. The 256x128 macro is 84 um tall, taller
+than the strip can be, so every macro is rotated by 90 degrees. Table 7 derives
+the first outline.
+
+.. table:: Table 7. Outline
+
+   ============================================== ================
+   Item                                           Value
+   ============================================== ================
+   macros (5 x 1,404.5 + 2 x 702.2 + 351.1)       8,778 um2
+   standard cells, estimated                      about 6,000 um2
+   utilization, macros included                   52%
+   core area ((8,778 + 6,000) / 0.52)             about 28,400 um2
+   core at 5:1                                    about 377 x 75 um
+   ============================================== ================
+
+The cell area of the trial synthesis replaces the estimate, and the die is fixed
+at RTL freeze. Both are rounded to the row and site grid.
+
+The macros sit in two rows, flush with the north and south core edges, with
+their pin edges toward the channel between them. Table 8 gives their placement
+for a 377 um core, with x measured from the west core edge.
+
+.. table:: Table 8. Macro placement
+
+   ============== ====== ===== ============ =====================================================
+   Macro          Orient Row   x (um)       Rule
+   ============== ====== ===== ============ =====================================================
+   data way 0     R90    north 20.5         four ways abutted, centred on the strip
+   data way 1     R90    north 104.5        boundary of ways 1 and 2 on the midpoint
+   data way 2     R90    north 188.5
+   data way 3     R90    north 272.5
+   tag            R270   south 146.5        centred on the midpoint
+   generation     R270   south 230.5        abutted to the east end of the tag macro
+   connection 0   R270   south 293          abutted to connection 1
+   connection 1   R270   south 335          flush with the east edge
+   ============== ====== ===== ============ =====================================================
+
+The tag and generation macros lie under the boundary of ways 1 and 2, so the hit
+check is local and the way-hit broadcast reaches either end across half the
+length. The request input, issue logic and pending table fill the west third of
+the channel, the way-select OR tree its centre, and path selection, allocation
+and the descriptor FIFO its east third. The bridge and update engine sit west of
+the tag macro, and the health registers between the generation and connection
+macros.
+
+A gap in a macro row must be at least 14 um wide or closed by a hard placement
+blockage, because shorter rows get no tap cells. The north row leaves 20.5 um at
+each end, which holds for a core of 364 um or more. The generation macro is half
+as tall as its neighbours, and the 42 um rows above it keep their own tap cells.
+Room for hold buffers is left beside every macro's pin edge.
+
+Table 9 gives the pin edges. Pins on the north and south edges are on M5, and
+pins on the west edge are on M4.
+
+.. table:: Table 9. Pin edges
+
+   ================================= ======= ===========================================
+   Interface                         Edge    Position
+   ================================= ======= ===========================================
+   transport request (req\_)         north   west half
+   open descriptor (desc\_)          north   east half
+   control-plane in and out          south   west end
+   port health (health\_)            south   between generation and connection macros
+   clocks, resets, scan              west    whole edge
+   ================================= ======= ===========================================
+
+Every port is registered next to its pin. Where a macro lies under the pin, the
+register is placed at the macro's channel edge.
+
+8 Power grid
+============
+
+No layer lies above M7, so the grid shares M6 and M7 with signal routing. Table
+10 lists the grid by layer. The track share is the part of a layer's routing
+tracks that supply wires cover.
+
+.. table:: Table 10. Power grid
+
+   ======= ============ ================================================ ========== ========
+   Layer   Direction    Use                                              Limit      Aim
+   ======= ============ ================================================ ========== ========
+   M1, M2  horizontal   follow-pin rails of the cell rows                \-         \-
+   M5      vertical     straps over the cell area                        \-         \-
+   M6      horizontal   straps, crossing the macros' vertical M4 rails   10%        8%
+                        through stacked vias
+   M7      vertical     straps, fed at their north and south ends        20%        15%
+   ======= ============ ================================================ ========== ========
+
+The aims leave room on M6 for the 128-bit way-select bus along the length and for
+the 256-bit descriptor. The chip feeds the block at the north and south ends of
+its M7 straps, and IR-drop analysis uses those points as sources, so no point of
+the core lies more than about 37.5 um from a feed along M7. Static drop must stay
+within 3% of the supply on each rail. The analysis uses 5 mW per 256x128 macro,
+3 mW per 256x64 macro and 2 mW for the 256x32 macro (33 mW in all), with the
+cells' activity from the workload run.
+
+9 Clock structure
+=================
+
+clk_core enters at the west edge and is carried, unloaded, to the midpoint of the
+strip. From there a balanced tree with equal-length branches runs to the quarter
+points and then to the eighth points, where it feeds the leaf clusters. Every
+branch from the midpoint to an eighth point is about 141 um long, so a register
+at either end sees the same insertion as one at the centre. The targets are
+about 300 ps of insertion and 30 ps of skew among the port registers, which must
+lie within 5% of the period (56 ps) of their mean arrival.
+
+A trunk buffered from the west edge does not meet that window. Buffered wire
+costs about 0.5 ps per um at SS (estimate), so the two ends of the 377 um strip
+would differ by about 190 ps. The request registers in the west half and the
+descriptor registers in the east half would then lie about 95 ps either side of
+their mean, against 56 ps.
+
+The SRAM clock pins are on the register tree, so each macro is clocked with its
+capture registers. No clock gate drives a port register. clk_cp has a small local
+tree at the south-west, beside its ports.
+
+10 Timing budgets
+=================
+
+The hit check is fixed to one cycle right after the macros' access. Table 11
+gives its budget at SS. The figures that rest on the macros' abstract,
+typical-only Liberty are estimates.
+
+.. table:: Table 11. Hit-check cycle at SS
+
+   =============================================== ==========
+   Item                                            ps
+   =============================================== ==========
+   macro clock to output, 218 with 10% derate      240 (est.)
+   wire from tag macro pins to comparators         25
+   32-bit compare and four-input reduction         120
+   flop setup                                      25
+   uncertainty and skew                            65
+   total, of 1,111                                 475 (est.)
+   =============================================== ==========
+
+The way-select cycle carries the way hit across half the length (about 190 um)
+and the AND-OR tree back toward the centre. The address cycle carries the hash
+to the replicated address registers beside each macro group. Both are planned at
+under 700 ps of the 1,111 ps cycle. The address cycle ends at the macros' setup
+time, so its figure is an estimate.
+
+The sequence split is divided between two stages. S5 adds the kept weights and
+reads floor(2^16 / W) from a 124-entry table into a register. S6 holds one 5 x 16
+multiply and one shift per path and the remainder for the last kept path.
+
+The macros need about 50 ps of hold on every input (estimate). Their inputs are
+driven from registers placed beside them, so hold buffers are placed in the room
+left beside the pin edges.
+
+11 Port budgets
+===============
+
+Port budgets count from the mean clock arrival at the port registers, and every
+minimum delay is 0. Table 12 gives the maximum delays.
+
+.. table:: Table 12. Port budgets
+
+   =================== ================================ ========= ======= ========= =========
+   Interface           Ports                            Clock     Mode    Input     Output
+   =================== ================================ ========= ======= ========= =========
+   transport request   req_valid, req_data, req_ready   clk_core  func    445 ps    445 ps
+   open descriptor     desc_valid, desc_data,           clk_core  func    445 ps    445 ps
+                       desc_ready
+   port health         health_vec                       clk_core  func    610 ps    \-
+   control-plane in    cpin_valid, cpin_data,           clk_cp    func    1.2 ns    1.2 ns
+                       cpin_ready
+   control-plane out   cpout_valid, cpout_data,         clk_cp    func    1.2 ns    1.2 ns
+                       cpout_ready
+   scan chains 0 to 14 scan_in, scan_out                clk_core  shift   2.0 ns    2.0 ns
+   scan chain 15       scan_in[15], scan_out[15]        clk_cp    shift   2.0 ns    2.0 ns
+   =================== ================================ ========= ======= ========= =========
+
+The resets are asynchronous inputs with no input delay. scan_en is held at its
+mode's value by case analysis.
+
+12 Test and scan
+================
+
+Full scan uses 16 chains, each within one clock domain, so no chain needs a
+lockup latch. Chains 0 to 14 hold the clk_core flops and are balanced by length.
+Chain 15 holds the clk_cp flops. The chains are stitched by placement after the
+scan flops are swapped in. Clock gates are ICG cells behind a wrapper, with
+their test enable on scan_en. A synchronizer's first stage is never the last
+flop of a chain, because in functional mode scan_out would then carry a flop that
+can go metastable.
+
+13 Sign-off names
+=================
+
+Table 13 gives the names that the sign-off configuration and the testbench use.
+
+.. table:: Table 13. Sign-off names
+
+   ================ ===================================================================
+   Item             Name
+   ================ ===================================================================
+   level            coronet_ce
+   modes            func, shift
+   clocks           clk_core, clk_cp
+   port prefixes    req\_, desc\_, health\_, cpin\_, cpout\_, scan\_
+   figures          ``FIGURE req_per_cycle`` (workload run, at least 0.75),
+                    ``FIGURE hit_latency_cycles`` (latency run, at most 8)
+   ================ ===================================================================

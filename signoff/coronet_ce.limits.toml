@@ -1,0 +1,80 @@
+# coronet_ce.limits.toml: Coronet-CE sign-off limits
+# The specification's targets. The implementation's paths, modes' SDC files,
+# macros, platform and sources belong in signoff/coronet_ce.toml.
+
+kind = "block"
+kit = "asap7"
+
+# Ceiling on the synthesised size: twice the planned 48,000 instances.
+cells = 96000
+
+[limits]
+ir_drop_pct = 3
+
+[routing]
+top_layer = "M7"
+top_supply_layer = "M7"
+
+# Macro power for IR-drop analysis
+[power.macro_mw]
+fakeram_256x128 = 5.0
+fakeram_256x64 = 3.0
+fakeram7_256x32 = 2.0
+
+# Clocks by mode
+[[timing.clock]]
+name = "clk_core"
+modes = ["func"]
+period_ns = 1.111
+uncertainty_ns = [0.008, 0.035]
+
+[[timing.clock]]
+name = "clk_cp"
+modes = ["func"]
+period_ns = 2.5
+uncertainty_ns = [0.008, 0.035]
+
+[[timing.clock]]
+name = "*"
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.035]
+
+# Port budgets in the functional mode
+[[timing.port]]
+name = "req_*"
+modes = ["func"]
+input_ns = [0.0, 0.445]
+output_ns = [0.0, 0.445]
+
+[[timing.port]]
+name = "desc_*"
+modes = ["func"]
+input_ns = [0.0, 0.445]
+output_ns = [0.0, 0.445]
+
+[[timing.port]]
+name = "health_*"
+modes = ["func"]
+input_ns = [0.0, 0.610]
+
+[[timing.port]]
+name = "cpin_*"
+modes = ["func"]
+input_ns = [0.0, 1.2]
+output_ns = [0.0, 1.2]
+
+[[timing.port]]
+name = "cpout_*"
+modes = ["func"]
+input_ns = [0.0, 1.2]
+output_ns = [0.0, 1.2]
+
+# Throughput of the workload run and uncontended hit latency
+[[goal]]
+figure = "bench_req_per_cycle"
+min = 0.75
+
+[[goal]]
+figure = "bench_hit_latency_cycles"
+max = 8
