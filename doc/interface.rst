@@ -410,7 +410,8 @@ Table 11 gives the effect of each reset alone.
                 reset by the same reset, so both ends restart framing and the next word in
                 each direction is a first word. Every pending lookup that had been sent is
                 marked unsent and sent again. The first cpout message afterwards is EVENT
-                cp_reset.
+                cp_reset. A LOOKUP that was queued but not yet sent at the reset is
+                still sent, so one LOOKUP of a destination can appear twice.
    ============ ==============================================================================
 
 req_ready and desc_valid are low while the core is in reset. cpin_ready and
@@ -423,8 +424,11 @@ Each reset must be held low for at least 40 ns (16 clk_cp cycles, 36 clk_core
 cycles). That covers its own synchronizer (3 cycles of its clock), the status
 synchronizer in the other domain (3 clk_cp cycles at most) and, when both
 resets are asserted, the pointer clear on both sides, with margin. When both are
-asserted they must overlap by at least 40 ns. At power-up both resets must be
-asserted together with both clocks running.
+asserted they must overlap by at least 40 ns. A reset of one domain must not
+start within 20 ns after the other domain's reset ends, unless the two overlap
+by 40 ns, because each side clears its crossing pointers only while it sees the
+other side in reset. At power-up both resets must be asserted together with
+both clocks running.
 
 9 Configuration registers
 =========================

@@ -1,0 +1,34 @@
+// ----------------------------------------------------------------------------
+// fakeram7_256x32.sv  Behavioural model of the 32-bit kit macro
+// ----------------------------------------------------------------------------
+
+module fakeram7_256x32 (
+  input  logic         clk,
+  input  logic         ce_in,
+  input  logic         we_in,
+  input  logic [7:0]   addr_in,
+  input  logic [31:0]  wd_in,
+  output logic [31:0]  rd_out
+);
+
+  logic [31:0] memory [256];
+
+  // A write replaces the word and the read returns the old word. An unknown
+  // enable, write enable or address corrupts the whole array, as in the kit.
+  always_ff @(posedge clk) begin
+    if ((^{ce_in, we_in, addr_in} === 1'bx) && ce_in !== 1'b0) begin
+      for (int row = 0; row < 256; row++) begin
+        memory[row] <= 'x;
+      end
+      rd_out <= 'x;
+    end else if (ce_in) begin
+      if (we_in) begin
+        memory[addr_in] <= wd_in;
+      end
+      rd_out <= memory[addr_in];
+    end else begin
+      rd_out <= 'x;
+    end
+  end
+
+endmodule
