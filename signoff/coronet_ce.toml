@@ -1,0 +1,62 @@
+# ------------------------------------------------------------------------------
+# coronet_ce.toml  Sign-off configuration of the implementation
+# ------------------------------------------------------------------------------
+
+include = "signoff/coronet_ce.limits.toml"
+design  = "design.json"
+patience = 4
+
+[files]
+synth = "build/coronet_ce/1_synth.v"
+odb   = "build/coronet_ce/6_final.odb"
+gds   = "build/coronet_ce/6_final.gds"
+
+# ==============================================================================
+# Seven-layer platform, built by scripts/make_platform.tcl
+# ==============================================================================
+[platform]
+lef = ["build/platform/asap7/lef/asap7_tech_1x_201209.lef",
+       "build/platform/asap7/lef/asap7sc7p5t_28_L_1x_220121a.lef",
+       "build/platform/asap7/lef/asap7sc7p5t_28_R_1x_220121a.lef",
+       "build/platform/asap7/lef/asap7sc7p5t_28_SL_1x_220121a.lef"]
+
+# ==============================================================================
+# Macros and their behavioural models
+# ==============================================================================
+[[macro]]
+name  = "fakeram_256x128"
+model = ["tb/models/fakeram_256x128.sv"]
+
+[[macro]]
+name  = "fakeram_256x64"
+model = ["tb/models/fakeram_256x64.sv"]
+
+[[macro]]
+name  = "fakeram7_256x32"
+model = ["tb/models/fakeram7_256x32.sv"]
+
+# ==============================================================================
+# Modes
+# ==============================================================================
+[[mode]]
+name = "func"
+sdc  = ["constraints/coronet_ce.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/coronet_ce.sdc"]
+
+# ==============================================================================
+# Scan added after synthesis
+# ==============================================================================
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped in and stitched into 16 chains after synthesis"
+
+# ==============================================================================
+# Power workload
+# ==============================================================================
+[power]
+workload = "test=workload"
