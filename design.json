@@ -15,6 +15,7 @@
     "rtl/ce_path_select.sv",
     "rtl/ce_pending_table.sv",
     "rtl/ce_plru.sv",
+    "rtl/ce_prefix_or.sv",
     "rtl/ce_request_input.sv",
     "rtl/ce_reset_sync.sv",
     "rtl/ce_route_cache.sv",

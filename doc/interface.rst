@@ -453,4 +453,6 @@ word.
                                              [8] sweep done, [25:16] connection IDs committed
    ======= ================ ======= ======== ====================================================
 
-Unused bits read as zero.
+Unused bits read as zero. Because the registers return to their reset values
+at a core reset, the sweep that follows always writes the reset value of
+DEFAULT_RANGE (10).

@@ -60,3 +60,56 @@ reason = "scan flops are swapped in and stitched into 16 chains after synthesis"
 # ==============================================================================
 [power]
 workload = "test=workload"
+
+# ==============================================================================
+# Port drive, load and the budgets that the limits leave to the implementation
+# ==============================================================================
+
+# Every port, both modes: a BUFx4 source and a 10 fF load
+[[timing.port]]
+name    = "*"
+driver  = "BUFx4_ASAP7_75t_L"
+load_ff = 10
+
+# Functional ports in shift keep their functional budgets
+[[timing.port]]
+name      = "req_*"
+modes     = ["shift"]
+input_ns  = [0.0, 0.445]
+output_ns = [0.0, 0.445]
+
+[[timing.port]]
+name      = "desc_*"
+modes     = ["shift"]
+input_ns  = [0.0, 0.445]
+output_ns = [0.0, 0.445]
+
+[[timing.port]]
+name     = "health_*"
+modes    = ["shift"]
+input_ns = [0.0, 0.610]
+
+[[timing.port]]
+name      = "cpin_*"
+modes     = ["shift"]
+input_ns  = [0.0, 1.2]
+output_ns = [0.0, 1.2]
+
+[[timing.port]]
+name      = "cpout_*"
+modes     = ["shift"]
+input_ns  = [0.0, 1.2]
+output_ns = [0.0, 1.2]
+
+# Scan ports: 2.0 ns in shift, a nominal 0.2 ns in the functional mode
+[[timing.port]]
+name      = "scan_*"
+modes     = ["shift"]
+input_ns  = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+
+[[timing.port]]
+name      = "scan_*"
+modes     = ["func"]
+input_ns  = [0.0, 0.2]
+output_ns = [0.0, 0.2]
