@@ -1,0 +1,109 @@
+# ----------------------------------------------------------------------------
+# settings.tcl  Flow settings by stage
+# ----------------------------------------------------------------------------
+
+# ============================================================================
+# Paths and run
+# ============================================================================
+
+set platform_dir $::env(PLATFORM_DIR)
+set build_dir    $::env(BUILD_DIR)
+set sdc_file     $::env(SDC_FILE)
+set threads      $::env(FLOW_THREADS)
+
+set tech_lef     asap7_tech_1x_201209.lef
+set vt_flavours  {L R SL}
+set site_name    asap7sc7p5t
+set tap_master   TAPCELL_ASAP7_75t_L
+set sram_masters {fakeram_256x128 fakeram_256x64 fakeram7_256x32}
+
+# ============================================================================
+# Floorplan
+# ============================================================================
+
+# Outline from the synthesized cell area
+set target_utilization 0.52
+set aspect_ratio       5.0
+set die_margin         1.08
+set row_pair_height    0.54
+
+# Macros by instance pattern and master, west to east within each row
+set north_macros {
+    {u_cache*.u_data_sram0.u_macro fakeram_256x128}
+    {u_cache*.u_data_sram1.u_macro fakeram_256x128}
+    {u_cache*.u_data_sram2.u_macro fakeram_256x128}
+    {u_cache*.u_data_sram3.u_macro fakeram_256x128}
+}
+set centre_macros {
+    {u_cache*.u_tag_sram.u_macro   fakeram_256x128}
+    {u_cache*.u_gen_sram.u_macro   fakeram7_256x32}
+}
+set east_macros {
+    {u_commit*.u_conn_sram0.u_macro fakeram_256x64}
+    {u_commit*.u_conn_sram1.u_macro fakeram_256x64}
+}
+
+# Keep-outs beside each macro
+set pin_edge_halo      1.08
+set hold_strip_depth   2.7
+set side_halo          0.54
+set min_row_gap        14.0
+
+# Welltaps
+set tap_distance 25
+
+# Pin spans as fractions of the die width
+set north_request_span    {0.04 0.46}
+set north_descriptor_span {0.52 0.98}
+set south_control_span    {0.04 0.30}
+set south_health_span     {0.42 0.58}
+
+# ============================================================================
+# Power grid
+# ============================================================================
+
+set rail_width 0.018
+
+# M5 ties the rails up to M6, M6 crosses the macro supply rails, and M7
+# carries supply from the north and south edges
+set strap_m5_width   0.120
+set strap_m5_spacing 0.072
+set strap_m5_pitch   5.400
+set strap_m5_offset  0.300
+
+set strap_m6_width   0.288
+set strap_m6_spacing 0.096
+set strap_m6_pitch   10.800
+set strap_m6_offset  1.296
+
+set strap_m7_width   0.544
+set strap_m7_spacing 0.096
+set strap_m7_pitch   9.000
+set strap_m7_offset  2.400
+
+# SRAM supply rails (M4) join the M6 straps
+set sram_connect_layers {M4 M6}
+
+# Via cut pitch for the M6 to M7 connection (V6 needs 45 nm between cuts)
+set m6_m7_cut_pitch 0.078
+
+
+# ============================================================================
+# Scan
+# ============================================================================
+
+set scan_master_map {
+    DFFHQNx1 SDFHx1
+    DFFHQNx2 SDFHx2
+    DFFHQNx3 SDFHx3
+}
+set chain_count      16
+set cp_chain         15
+set sync_pattern     *sync*
+
+# ============================================================================
+# Placement
+# ============================================================================
+
+set place_density    0.62
+set detail_max_displacement {40 20}
