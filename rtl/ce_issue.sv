@@ -182,10 +182,8 @@ module ce_issue
 
   always_ff @(posedge clk) begin
     if (!rst) begin
-      assert (!(s1_valid && credit_q == 4'd0))
-        else $error("issue: descriptor credit underflow");
       assert (credit_next <= 4'(DESC_DEPTH))
-        else $error("issue: more descriptor credits than FIFO entries");
+        else $error("issue: descriptor credits underflow or exceed the FIFO entries");
       assert (!(engine_tag_we && !engine_tag_ce) && !(engine_gen_we && !engine_gen_ce))
         else $error("issue: engine write without chip enable");
     end

@@ -66,7 +66,6 @@ module ce_route_cache
   // --------------------------------------------------------------------------
 
   logic         tag_ce_q;
-  logic [127:0] tag_word_q;
   logic         tag_we_q;
   logic [7:0]   tag_addr_q;
   logic [3:0]   tag_write_way_q;
@@ -77,6 +76,9 @@ module ce_route_cache
   logic [7:0]   gen_addr_q;
   logic [GEN_BITS-1:0] gen_wdata_q;
   logic [127:0] tag_wdata;
+
+  // Tag word of the update engine's own read, captured in S3 below
+  logic [127:0] tag_word_q;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -92,9 +94,15 @@ module ce_route_cache
     end
   end
 
+  // Each address copy loads only with its own chip enable, which also keeps
+  // synthesis from merging the copies placed beside different macros.
   always_ff @(posedge clk) begin
-    tag_addr_q <= s1_set;
-    gen_addr_q <= s1_group;
+    if (s1_tag_ce) begin
+      tag_addr_q <= s1_set;
+    end
+    if (s1_gen_ce) begin
+      gen_addr_q <= s1_group;
+    end
     if (s1_tag_we) begin
       tag_write_way_q <= tag_write_way;
       tag_write_entry_q <= tag_write_entry;
@@ -140,7 +148,9 @@ module ce_route_cache
 
   always_ff @(posedge clk) begin
     for (int way = 0; way < 4; way++) begin
-      data_addr_q[way] <= s1_set;
+      if (s1_data_ce[way]) begin
+        data_addr_q[way] <= s1_set;
+      end
     end
   end
 

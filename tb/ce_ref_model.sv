@@ -283,6 +283,9 @@ package ce_ref_model_pkg;
     // Settings
     // ------------------------------------------------------------------------
 
+    // The specification gives no time by which an accepted cpin message takes
+    // effect, so the model assumes apply_bound_ns after its last word, or after
+    // the sweep if that ends later. Lower bounds on versions and routes use it.
     real period_ns;
     real apply_bound_ns;
     real lookup_margin_ns;
@@ -578,6 +581,9 @@ package ce_ref_model_pkg;
     // Resets
     // ------------------------------------------------------------------------
 
+    // A message accepted shortly before a core reset may have been applied and
+    // then swept away, or may still be queued and applied after the sweep, so it
+    // is carried into the next epoch as uncertain.
     function void core_reset_asserted(real t);
       if (core_in_reset)
         return;
@@ -816,6 +822,9 @@ package ce_ref_model_pkg;
       endcase
     endfunction
 
+    // Versions are counted here without wrapping. An open may use any version
+    // current between its acceptance and the write of its descriptor, but never
+    // one older than a version already used in commit order.
     function void version_window(int g, real t_a, real t_w, output longint lo, output longint hi);
       longint applied;
       hi      = bumps_before(g, t_w);

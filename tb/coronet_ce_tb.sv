@@ -127,7 +127,6 @@ module coronet_ce_tb;
   real    t_core_assert_pin = 0.0;
   bit     core_wait_ready = 0;
   bit     core_window_reported = 0;
-  int     core_reset_count = 0;
   bit     cp_reset_low = 0;
   longint cp_assert_edge = 0;
   real    t_cp_assert_pin = 0.0;
@@ -176,7 +175,6 @@ module coronet_ce_tb;
   // --------------------------------------------------------------------------
   // Descriptor sink
   // --------------------------------------------------------------------------
-
 
   always @(posedge clk_core) begin
     if (desc_hold_low)
@@ -498,7 +496,6 @@ module coronet_ce_tb;
     core_reset_low    = 0;
     core_release_edge = core_edge;
     core_wait_ready   = 1;
-    core_reset_count++;
     model.core_reset_released($realtime);
   endtask
 
@@ -742,6 +739,8 @@ module coronet_ce_tb;
   endfunction
 
   task automatic traffic_start();
+    live.delete();
+    model.opened.delete();
     traffic_opens      = 0;
     traffic_next_close = 0;
     traffic_on         = 1;
@@ -1084,7 +1083,8 @@ module coronet_ce_tb;
         fm_send(m);
       core_cycles(1);
     end
-    requests_done();
+    foreach (tags[i])
+      wait_result(tags[i]);
   endtask
 
   task automatic test_races();
@@ -1164,6 +1164,7 @@ module coronet_ce_tb;
 
     // UPDATE and INVALIDATE racing a full pending table
     fm_send(cfg_write_message(REG_LOOKUP_TIMEOUT, 255));
+    fm_send(cfg_write_message(REG_LOOKUP_RETRIES, 15));
     settle();
     for (int i = 0; i < PENDING_DEPTH; i++) begin
       dest = spare_dest(8'h42, i);
@@ -1196,7 +1197,11 @@ module coronet_ce_tb;
       fm_send(fill_message(dead_dests[i], random_route(4)));
     end
     requests_done();
+    foreach (dead_dests[i])
+      if (model.no_route_count.exists(dead_dests[i]))
+        model.error("a miss waiting behind the full table was given up before its FILL");
     fm_send(cfg_write_message(REG_LOOKUP_TIMEOUT, 64));
+    fm_send(cfg_write_message(REG_LOOKUP_RETRIES, 3));
     settle();
     close_all();
 
@@ -1493,6 +1498,7 @@ module coronet_ce_tb;
     int        tags[$];
     int        accepted_before;
     int        words_before;
+    int        cut_before;
     bit [23:0] dest;
     bit [23:0] poison_dest;
     bit [23:0] check_dest;
@@ -1551,7 +1557,8 @@ module coronet_ce_tb;
       cp_cycles(delay);
       #0.3;
       cp_reset_pulse(RESET_MINIMUM);
-      wait_result(tag);
+      // Far inside the lookup time-out, so only a resent lookup can complete it
+      wait_result(tag, 700);
       expect_status(tag, ST_OK, "miss whose LOOKUP crossed during a control-plane reset");
       close_all();
     end
@@ -1565,10 +1572,11 @@ module coronet_ce_tb;
       fm_send(fill_message(check_dest, random_route(4)));
       wait_cpin_words(poison_dest, word);
       #0.2;
-      if (word < 5 && !(fm_active && fm_index == word))
-        model.error("bench: the FILL was not cut where intended");
+      cut_before = fm_cut.size();
       cp_reset_pulse(RESET_MINIMUM);
       settle();
+      if (word < 5 && !(fm_cut.size() == cut_before + 1 && fm_cut[$].dest == poison_dest))
+        model.error("bench: the FILL was not cut where intended");
       words_before = lookups_of(poison_dest);
       open_and_wait(poison_dest, 16'h0500, tag);
       expect_status(tag, ST_OK, "open of the destination whose FILL was cut by control-plane reset");
@@ -1818,13 +1826,17 @@ module coronet_ce_tb;
       close_tag = close_request(6, tenant_a);
       wait_result(close_tag);
       expect_status(close_tag, ST_OK, "first close of ID 6");
-      core_cycles(12);
+      // Odd rounds open as soon as the ID must be available again
+      if (offset % 2 == 0)
+        core_cycles(12);
       tenant_b    = 16'h0D00 + 16'(offset);
       open_tag    = open_request(hot(1), tenant_b);
       reclose_tag = close_request(6, tenant_a, offset - 1);
       wait_result(open_tag);
       wait_result(reclose_tag);
       expect_status(open_tag, ST_OK, "open taking ID 6");
+      if (model.results.exists(open_tag) && model.results[open_tag].accept_edge < model.results[close_tag].seen_edge + 2)
+        model.error("bench: the open of ID 6 entered too early");
       if (model.results.exists(open_tag) && model.results[open_tag].id != 6)
         model.error($sformatf("the only free ID is 6, the open got %0d", model.results[open_tag].id));
       if (model.results.exists(reclose_tag) && model.results.exists(open_tag)
@@ -2214,6 +2226,11 @@ module coronet_ce_tb;
     model.final_check();
     $display("test %s: %0d descriptors, %0d LOOKUPs, %0d core cycles, %0d errors", test_name, model.position,
              model.lookup_count, core_edge, model.errors);
+    $display("statuses: ok %0d, no_id %0d, no_path %0d, no_route %0d, busy %0d, not_open %0d, tenant %0d, bad_opcode %0d",
+             model.status_count[0], model.status_count[1], model.status_count[2], model.status_count[3],
+             model.status_count[4], model.status_count[5], model.status_count[6], model.status_count[7]);
+    $display("events: core_reset %0d, cp_reset %0d, malformed %0d, lookup_given_up %0d, bump_held %0d",
+             model.event_count[0], model.event_count[1], model.event_count[2], model.event_count[3], model.event_count[4]);
     if (model.errors == 0)
       $display("BENCH PASS");
     else
