@@ -14,53 +14,56 @@ requirements and the architecture plan. They worked concrete cases through it,
 recomputed its budgets and reported the faults that they could show. These are
 R1 to R11. Cases C1 to C4 were found later by reading the design, and each was
 checked as its row notes. Runs are named by their testbench names (+test=...),
-and the other covers are runs of the flow. Table 1 lists every case.
+and the other covers are runs of the flow. A status of "passes" means that
+every named run passes on the RTL, "partly" that a named run or check is still
+open, and "planned" that the covering run has not been made. Table 1 lists
+every case.
 
 .. table:: Table 1. Review findings
 
    === ================================================== ======== ============================================== ======================== =======
    ID  Failing case                                       Severity Fix or reason for none                         Covered by               Status
    === ================================================== ======== ============================================== ======================== =======
-   R1  Set 0x05 holds ways of four groups. A scrub slot   high     The scrubber is an update-engine operation     races                    planned
+   R1  Set 0x05 holds ways of four groups. A scrub slot   high     The scrubber is an update-engine operation     wrap                     passes
        could read only one generation entry and could not          with a tag read, up to four generation reads
        write the tag word, so a way of group 0x11 cached           and a write slot. Bumps are capped at 2^14 - 1
        at version 2 survived 2^15 bumps and was hit                per pass.
        again.
 
-   R2  With opens and closes alternating, one close in    high     A write buffer per connection bank, so closes  workload at the chosen P planned
+   R2  With opens and closes alternating, one close in    high     A write buffer per connection bank, so closes  workload at the chosen P partly
        five waited for its connection bank, giving 0.785           are never held. P is limited to depths that    and at the smallest
        requests per cycle at P = 32. A depth chosen for            meet 0.75 before it is set for the instance    allowed P
        size alone could fall below 0.75.                           count.
 
-   R3  With 31 of 32 pending entries in use, four misses  high     A miss or stale open that finds no free entry  backpressure, races      planned
+   R3  With 31 of 32 pending entries in use, four misses  high     A miss or stale open that finds no free entry  backpressure, races      passes
        on consecutive edges each saw one free entry and            ends with status busy. Busy descriptors are
        three found none at S4. With cpout_ready low the            not counted in the throughput figure.
        table filled and stopped every hit.
 
-   R4  A core reset after words 1 to 3 of a FILL made the high     The clk_cp side frames messages and marks      core_reset               planned
+   R4  A core reset after words 1 to 3 of a FILL made the high     The clk_cp side frames messages and marks      core_reset               passes
        core read word 4 as a first word, and some path             first words. The core drops words up to a
        words decode as FILL. A half-sent CFG_DATA made             first word after its reset. cpout messages
        the reset notice read as its second word.                   cross whole.
 
-   R5  An exact range x w / W split needs a 16-bit divide high     The range is a power of two. S5 reads          placed timing, latency,  planned
+   R5  An exact range x w / W split needs a 16-bit divide high     The range is a power of two. S5 reads          placed timing, latency,  partly
        of about 1.6 ns at SS, and two more stages would            floor(2^16 / W) from a table, S6 multiplies    workload
        break the 8-cycle latency.                                  and shifts, and the last kept path takes the
                                                                    remainder.
 
-   R6  A control-plane reset with four accepted           medium   Every message whose last word was accepted is  cp_reset, both_resets    planned
+   R6  A control-plane reset with four accepted           medium   Every message whose last word was accepted is  cp_reset, both_resets    passes
        INVALIDATE messages still queued dropped them               applied. FIFO pointers are cleared only with
        without notice. After a core reset the sweep left           both domains in reset. A notice follows either
        every range at zero.                                        reset, and the sweep writes DEFAULT_RANGE.
 
-   R7  Tenant T closes ID 1 twice. The stored record      medium   A close is rejected unless the ID is committed ids                      planned
+   R7  Tenant T closes ID 1 twice. The stored record      medium   A close is rejected unless the ID is committed ids                      passes
        still matches, so the second close passes and ID 1          and the stored tenant matches.
        can be given to two opens.
 
-   R8  The 64-bit connection word has no room for the     medium   A 2-bit path count per ID is kept in flops     health                   planned
+   R8  The 64-bit connection word has no room for the     medium   A 2-bit path count per ID is kept in flops     paths                    passes
        kept-path count, so a close descriptor cannot tell          beside the free bitmap.
        two kept paths from four.
 
-   R9  Sequential hot destinations all fall in group 0,   medium   Hot destination i is i << 16, alone in set i   workload (prints the hit planned
+   R9  Sequential hot destinations all fall in group 0,   medium   Hot destination i is i << 16, alone in set i   workload (prints the hit passes
        so every UPDATE made the others stale, with 2%              and group i, and each UPDATE names a hot       ratio)
        hits and 0.24 requests per cycle.                           destination.
 
@@ -73,21 +76,21 @@ and the other covers are runs of the flow. Table 1 lists every case.
        word, so the sweep's zero writes clear nothing and          replaces the word, is used by every
        simulations start from unknown tags.                        simulation.
 
-   C1  Five opens with even IDs followed by five closes   high     Five entries per bank, since S2 and S7 are     ids (write-buffer        planned
+   C1  Five opens with even IDs followed by five closes   high     Five entries per bank, since S2 and S7 are     ids (write-buffer        passes
        of older even IDs meet on bank 0 in five                    five slots apart.                              burst), RTL assertion on
        consecutive cycles and overflow a two-entry write                                                          overflow
        buffer.
 
-   C2  A repeated close reads an ID's old record in S2    high     An ID counts as open only after its open       ids (repeated close)     planned
+   C2  A repeated close reads an ID's old record in S2    high     An ID counts as open only after its open       ids (repeated close)     passes
        while another tenant's open of that ID commits. At          commits at S7, and that commit rejects every
        S7 the ID is committed and the old tenant matches,          close of the same ID in S2 to S6.
        so the new connection is freed.
 
-   C3  After rst_cp_n alone the fabric manager sends the  high     rst_cp_n also resets the fabric manager's      cp_reset (reset after    planned
+   C3  After rst_cp_n alone the fabric manager sends the  high     rst_cp_n also resets the fabric manager's      cp_reset (reset after    passes
        rest of a cut message, and its words are decoded            stream interface, so both ends restart         every word of a message)
        as new commands.                                            framing.
 
-   C4  A route update applied during the sweep after a    medium   No update-engine operation or configuration    core_reset (UPDATE in    planned
+   C4  A route update applied during the sweep after a    medium   No update-engine operation or configuration    core_reset (UPDATE in    passes
        core reset is partly erased when the sweep reaches          message starts before the sweep ends.          the first cycle after
        its set or group.                                                                                          release)
    === ================================================== ======== ============================================== ======================== =======

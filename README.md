@@ -1,0 +1,76 @@
+# Coronet-CE
+
+Coronet-CE is the connection-setup engine of an AI-cluster NIC. It turns connect
+requests from the transport engine into 256-bit open descriptors: a four-way,
+256-set route cache, path selection against a port-health vector, a connection-ID
+and sequence allocator, a pending-open table for misses, and a control-plane
+stream from the fabric manager that fills and updates routes. The block is one
+flat level, `coronet_ce`, on ASAP7 with metal layers M1 to M7 only, at 900 MHz
+at SS, with eight SRAM macros.
+
+![Trial placement](runs/trial_placement.png)
+
+The picture is the trial placement (data macros along the north edge, tag,
+generation and connection macros along the south edge, flops in orange and
+other cells in blue), drawn by `scripts/layout_boxes.tcl` and
+`scripts/layout_picture.py`.
+
+**Status: not signed off.** The design is built and checked through placement.
+Clock tree, routing, GDS and the full sign-off run have not been done yet.
+
+## Targets and measured results
+
+Figures are from the runs named in `runs/index.rst`, at commit `96834cf`
+unless noted. Figures that rest on the SRAMs' typical-only Liberty are
+estimates.
+
+| Target | Requirement | Measured | Status |
+|---|---|---|---|
+| Sustained workload | >= 0.75 requests per cycle | 0.8664 (FIGURE req_per_cycle, P = 32) | met in RTL simulation |
+| Hit latency | <= 8 cycles | 7 (FIGURE hit_latency_cycles) | met in RTL simulation |
+| clk_core 900 MHz at SS | setup slack >= 0 | -28.8 ps WNS, -3.1 ns TNS at placement (estimate) | open |
+| clk_cp 400 MHz at SS | setup slack >= 0 | +695 ps at placement (estimate) | open |
+| Hold at SS and FF, 8 ps | hold slack >= 0 | not run (no clock tree yet) | open |
+| Port budgets | 445 / 610 / 1200 ps | constrained, early check passes; slack after tree not run | open |
+| Instance count | about 48,000 placed | 70,269 placed cells (no taps), 72,908 with taps | open, see runs |
+| SLVT share | <= 25% of cells | not measured yet | open |
+| Outline | about 5:1, 52% start | 415.3 x 85.3 um die, 52% target at floorplan | measured |
+| Grid track share | M6 <= 10%, M7 <= 20% | `make check-tracks` on the placed database | see runs |
+| Static IR drop | <= 3% per rail | not run | open |
+| DRC, LVS, antennas | clean | not run | open |
+
+## Tools
+
+The project needs the machine's `signoff` command, which is the sign-off of
+this design: only its SIGNOFF PASS counts as signed off. It also uses
+OpenROAD-flow-scripts (`$FLOW_HOME`, synthesis only), OpenROAD, Yosys, OpenSTA,
+Verilator, Icarus Verilog, KLayout's Python module (`$PYTHON_EXE`) for the
+layout picture, and Debian's `rumur` for the protocol models.
+
+## Use
+
+| Command | What it does |
+|---|---|
+| `make ci` | the test command of CI: `signoff run --only lock,design,bench,mutants`, the flow through placement, the floorplan and track-share checks, and `signoff run --early` on the placed database |
+| `make bench` | the testbench's twelve runs on the RTL through `signoff` |
+| `make place` | platform, synthesis, floorplan, grid, scan and placement into `build/coronet_ce/` |
+| `make model` | the Murphi protocol models (outside CI) |
+| `tests/unit/run.sh` | unit tests of the periphery modules |
+
+`build/` may be a link to a folder outside the checkout. Each flow stage is
+redone only when the content of its inputs changes.
+
+## Documents
+
+- `doc/specification.rst`: the block specification, floorplan and clocking
+- `doc/interface.rst`: ports, word formats, messages, ordering and reset rules
+- `doc/design_review.rst`: review findings and the tests that cover them
+- `doc/integration.rst`: integration notes
+- `runs/index.rst`: the runs table and a record of each deciding run
+
+## Open items
+
+The pending list (`signoff/pending`) holds what sign-off would fail today.
+Beyond it, the main open work is the clock tree, routing, GDS and a full
+sign-off run; the instance count, which is far above the planned 48,000; and
+better tests for the nine surviving mutants listed in `runs/`.
