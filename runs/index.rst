@@ -23,10 +23,22 @@ columns read "not run". Area is the standard-cell area reported by the placer.
    ==== ================= ============= ========= ========== ======= ========= ======= ========= =============================
    1    working tree      placement     -96.3     -64,684    not run not run   not run not kept  trial_placement.rst
    2    working tree      placement     -28.8     -3,093     not run not run   not run 18,969    trial_placement.rst
+   3    afbee72 (CI)      placement     -37.1     -3,589     not run not run   not run 18,877    trial_placement.rst
    ==== ================= ============= ========= ========== ======= ========= ======= ========= =============================
 
 The clk_cp group met in both runs (+696 ps). The bounded crossing paths
-(set_max_delay) met with +298 ps in run 2.
+(set_max_delay) met with +298 ps in run 2. On run 2's database the grid takes
+7.50% of the M6 tracks and 15.04% of the M7 tracks (``make check-tracks``), and
+``make check-floorplan`` passes: macro orientations and rows, pin sides, keep-outs,
+and 16 chains (15 of 770 or 771 flops on clk_core, one of 655 on clk_cp).
+
+Run 3 is the CI script (``.ci/run``) on a clean clone of commit afbee72 with
+an empty home folder. It took about 30 minutes in all: the function checks
+7.5 minutes (mutants 377 s), synthesis 4.2, floorplan, grid and scan 3.3,
+placement 11.7, and the early check about 1.5. Its placed design holds 69,921
+cells without taps (57,033 logic cells, 12,257 flops, 8 macros) and 2,623
+taps. The grid takes 7.97% of the M6 tracks and 15.08% of the M7 tracks, and
+the floorplan check and ``signoff run --early`` pass.
 
 2 Pending-table depth
 =====================
@@ -62,3 +74,31 @@ fifth. Because every depth from 16 up meets the throughput target, P should
 move to 16 at the next synthesis, which is the depth nearest 48,000. That
 change and a smaller ID allocator have not been made yet, so the count is
 still far above the plan and the planned size will need to be corrected.
+
+4 Mutants
+=========
+
+``signoff run --only mutants`` (8 cores, 437 s, on the committed RTL and
+testbench) passed its bars. Nine mutants survived and each needs a better test.
+Table 3 lists them as the command printed them.
+
+.. table:: Table 3. Surviving mutants
+
+   ===== ======== =====================================================================================
+   No.   Draw     Mutant
+   ===== ======== =====================================================================================
+   4     all      ce_conn_table.sv:69 g_bank[0].row_q[38] stuck at 0
+   7     all      ce_route_cache.sv:283 s3_set_q[4] stuck at 1
+   14    all      ce_plru.sv:54 touch_high[0] inverted in the replacement-state update
+   90    control  ce_plru.sv:54 replacement-state update enable stuck at 1
+   93    control  ce_update_engine.sv:281 reset value of bump_count_q bit 0 inverted
+   96    control  ce_pending_table.sv:486 timed[21] stuck at 1 in the time-out tick
+   101   control  ce_pending_table.sv:443 reset of the pending-table state stuck off
+   106   control  ce_pending_table.sv:212 time-out tick stuck at 0
+   108   control  ce_update_engine.sv:477 malformed-message decode stuck at known
+   ===== ======== =====================================================================================
+
+Two faults injected by hand also survive the testbench: a changed carry-in of
+the sequence-split adder, which shows only when the low half of a product is
+0xFFFF, and a miss at S4 and a stale open at S7 taking the last free pending
+entry in one cycle.

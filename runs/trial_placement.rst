@@ -54,7 +54,21 @@ Run 2 is within the 55 ps (5% of the period) allowed at this stage. The worst
 path is now the replacement-state update, whose set decode fans out to 768
 flops in S4. It is the next candidate for a fix in the RTL.
 
-4 Not checked
+4 Run 3
+=======
+
+The CI run of commit afbee72 repeated the placement from committed files:
+
+.. code-block:: text
+
+   group            wns_ps       tns_ps   failing  worst_path
+   clk_core          -37.1      -3589.3       319  u_cache.s4_set_q[0]$_DFF_P_/QN -> u_cache.u_plru.state_q[208][2]$_DFFE_PP_/D
+   clk_cp            616.1          0.0         0  cpout_ready -> u_bridge.cpout_data[21]$_SDFFCE_PP0P_/D
+
+The same replacement-state path leads, 8 ps worse than in run 2, within the
+55 ps allowed at this stage.
+
+5 Not checked
 =============
 
 No global route was run on these databases, so routing overflow is not

@@ -20,22 +20,25 @@ Clock tree, routing, GDS and the full sign-off run have not been done yet.
 
 ## Targets and measured results
 
-Figures are from the runs named in `runs/index.rst`, at commit `96834cf`
-unless noted. Figures that rest on the SRAMs' typical-only Liberty are
+Simulation figures are from commit `96834cf` (`make bench`); layout figures
+are from run 3 in `runs/index.rst`, the CI script on a clean clone of commit
+`afbee72`, whose RTL differs from `96834cf` only in the load enables of the
+replicated address registers. Figures that rest on the SRAMs' typical-only Liberty are
 estimates.
 
 | Target | Requirement | Measured | Status |
 |---|---|---|---|
 | Sustained workload | >= 0.75 requests per cycle | 0.8664 (FIGURE req_per_cycle, P = 32) | met in RTL simulation |
 | Hit latency | <= 8 cycles | 7 (FIGURE hit_latency_cycles) | met in RTL simulation |
-| clk_core 900 MHz at SS | setup slack >= 0 | -28.8 ps WNS, -3.1 ns TNS at placement (estimate) | open |
-| clk_cp 400 MHz at SS | setup slack >= 0 | +695 ps at placement (estimate) | open |
+| clk_core 900 MHz at SS | setup slack >= 0 | -37.1 ps WNS, -3.6 ns TNS at placement (run 3, afbee72, estimate) | open |
+| clk_cp 400 MHz at SS | setup slack >= 0 | +616 ps at placement (run 3, estimate) | open |
 | Hold at SS and FF, 8 ps | hold slack >= 0 | not run (no clock tree yet) | open |
 | Port budgets | 445 / 610 / 1200 ps | constrained, early check passes; slack after tree not run | open |
-| Instance count | about 48,000 placed | 70,269 placed cells (no taps), 72,908 with taps | open, see runs |
+| Instance count | about 48,000 placed | 69,921 placed cells without taps, 72,544 with taps (run 3) | open, see runs |
 | SLVT share | <= 25% of cells | not measured yet | open |
-| Outline | about 5:1, 52% start | 415.3 x 85.3 um die, 52% target at floorplan | measured |
-| Grid track share | M6 <= 10%, M7 <= 20% | `make check-tracks` on the placed database | see runs |
+| Outline | about 5:1, 52% start | 415.3 x 85.3 um die (4.9:1), 52% at floorplan, 55% after placement (run 3) | met at floorplan |
+| Floorplan and scan targets | pin sides, macro orientation, 16 chains | `make check-floorplan` passes on run 3 | met |
+| Grid track share | M6 <= 10%, M7 <= 20% | M6 7.97%, M7 15.08% (`make check-tracks`, run 3) | met |
 | Static IR drop | <= 3% per rail | not run | open |
 | DRC, LVS, antennas | clean | not run | open |
 
