@@ -24,6 +24,7 @@ columns read "not run". Area is the standard-cell area reported by the placer.
    1    working tree      placement     -96.3     -64,684    not run not run   not run not kept  trial_placement.rst
    2    working tree      placement     -28.8     -3,093     not run not run   not run 18,969    trial_placement.rst
    3    afbee72 (CI)      placement     -37.1     -3,589     not run not run   not run 18,877    trial_placement.rst
+   4    4536cd9 (CI)      placement     -38.4     -7,931     not run not run   not run not kept  index.rst, section 1
    ==== ================= ============= ========= ========== ======= ========= ======= ========= =============================
 
 The clk_cp group met in both runs (+696 ps). The bounded crossing paths
@@ -39,6 +40,13 @@ placement 11.7, and the early check about 1.5. Its placed design holds 69,921
 cells without taps (57,033 logic cells, 12,257 flops, 8 macros) and 2,623
 taps. The grid takes 7.97% of the M6 tracks and 15.08% of the M7 tracks, and
 the floorplan check and ``signoff run --early`` pass.
+
+Run 4 is the same CI script on a clean clone of commit 4536cd9, whose RTL
+loads each replicated address register on its own chip enable, run without
+FLOW_HOME in the environment. It passed again. The replacement-state path
+still leads (-38.4 ps), and the total slack doubled to -7.9 ns over 482
+endpoints, so the enables cost timing on the address fan-out; this is the
+next path to read.
 
 2 Pending-table depth
 =====================

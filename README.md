@@ -73,6 +73,9 @@ redone only when the content of its inputs changes.
 
 ## Open items
 
+The protocol models in `model/` (`make model`, outside CI) are written, but
+their runs were not finished or recorded in this session.
+
 The pending list (`signoff/pending`) holds what sign-off would fail today.
 Beyond it, the main open work is the clock tree, routing, GDS and a full
 sign-off run; the instance count, which is far above the planned 48,000; and
