@@ -73,8 +73,12 @@ redone only when the content of its inputs changes.
 
 ## Open items
 
-The protocol models in `model/` (`make model`, outside CI) are written, but
-their runs were not finished or recorded in this session.
+The protocol models in `model/` pass `make model` (messages 3.9 million
+states in 67 s, pipeline 23.2 million states in 185 s; `doc/protocol_model.rst`).
+The message model shows that the reset rules as specified can lose a
+CFG_READ answer at a core reset or a CFG_DATA at a control-plane reset, and
+that a queued message can precede the cp_reset notice. The model checks the
+fixes, but the specification and the RTL do not carry them yet.
 
 The pending list (`signoff/pending`) holds what sign-off would fail today.
 Beyond it, the main open work is the clock tree, routing, GDS and a full
