@@ -203,7 +203,7 @@ the counter's value before its own advance.
 5.5 Misses and the pending table
 --------------------------------
 
-The pending table has P entries (P = 32). A miss enters the table at S4. If no
+The pending table has P entries (P = 16). A miss enters the table at S4. If no
 entry of the same destination is waiting for a lookup, the new entry sends a
 LOOKUP message and owns its time-out. Otherwise it joins the waiting
 destination, and no further LOOKUP is sent. A miss that finds no free entry ends
@@ -216,7 +216,7 @@ again as a new miss.
 
 A lookup that gets no FILL or UPDATE of its destination within LOOKUP_TIMEOUT
 is sent again, up to LOOKUP_RETRIES times. When the last one also times out,
-every entry of that destination ends with status no_route and one EVENT
+every waiting entry of that destination ends with status no_route and one EVENT
 lookup_given_up is sent. The time-out is measured in steps of 16 cycles, so a
 resend comes between 16 x (LOOKUP_TIMEOUT - 1) and 16 x LOOKUP_TIMEOUT cycles
 after the previous send. Entries with status no_route leave through the
@@ -313,7 +313,9 @@ Messages are applied in stream order, one at a time, by the update engine.
 The way written by FILL or UPDATE is the way of the set whose tag equals
 dest[23:8], whatever its version, else the lowest-numbered invalid way, else
 the way named by the set's tree replacement state. The written way becomes the
-most recently used.
+most recently used. The state is read while the operation's read slot is in S3,
+and an access updates it two cycles after its S4, so a hit on the set in the two
+cycles before that read may not count in the choice.
 
 6.3 Scrubbing and the version bound
 -----------------------------------
@@ -401,17 +403,21 @@ Table 11 gives the effect of each reset alone.
                 descriptor FIFO and configuration registers return to reset values. After
                 release a 256-cycle sweep clears the tag macro and writes every generation
                 entry with version 0 and the configured default range. req_ready stays low
-                until the sweep ends, and no cpin message is taken before it ends. Whole cpin
-                messages already queued are then applied. The rest of a message that the core
-                had started to read is dropped. A cpout message already started on the port is
-                finished. The first cpout message from the core afterwards is EVENT core_reset.
+                until the sweep ends, and no cpin message is taken before it ends. Every cpin
+                message that the core had not finished at the reset is then read again from
+                its first word and applied, followed by the messages queued behind it. A
+                cpout message that the core had written whole is still sent, ahead of EVENT
+                core_reset. One that it had started to write is dropped, so no part of it is
+                sent. The first cpout message written by the core afterwards is EVENT
+                core_reset.
    rst_cp_n     Every cpin message whose last word was accepted before the reset is applied. A
                 partly received message is dropped. The fabric manager's stream interface is
                 reset by the same reset, so both ends restart framing and the next word in
-                each direction is a first word. Every pending lookup that had been sent is
-                marked unsent and sent again. The first cpout message afterwards is EVENT
-                cp_reset. A LOOKUP that was queued but not yet sent at the reset is
-                still sent, so one LOOKUP of a destination can appear twice.
+                each direction is a first word. The first cpout message afterwards is EVENT
+                cp_reset. A cpout message that was partly transferred at the reset is sent
+                again whole after it, and then the messages queued behind it. Every pending
+                lookup that had been sent is marked unsent and sent again, so one LOOKUP of a
+                destination can appear twice.
    ============ ==============================================================================
 
 req_ready and desc_valid are low while the core is in reset. cpin_ready and
@@ -419,6 +425,31 @@ cpout_valid are low while the control plane is in reset, and cpin_ready is also
 low while the core is in reset. The crossing FIFOs' pointers are cleared only
 while both domains are in reset, so a reset of one domain alone loses no whole
 message.
+
+A cpin message is finished, and leaves the crossing FIFO, when it has taken
+effect. Table 11a gives the point for each message. A FILL, UPDATE or
+INVALIDATE that is applied again after a core reset has the effect of one
+application, because the sweep has cleared the cache and every version. A cpout
+message leaves its crossing FIFO when its last word is transferred on cpout.
+Therefore a reset of one domain alone loses no CFG_READ, and the fabric manager
+can wait for every answer. A reset of both domains together clears both FIFOs,
+and every cpin message not yet finished and every CFG_DATA not yet transferred
+is lost.
+
+.. table:: Table 11a. Point at which a cpin message is finished
+
+   ===================== ===================================================
+   Message               Finished when
+   ===================== ===================================================
+   FILL, UPDATE          its write slot issues
+   INVALIDATE            its write slot issues
+   CFG_WRITE             the register is written
+   CFG_READ              the last word of its CFG_DATA enters the cpout FIFO
+   malformed word        its EVENT malformed enters the cpout FIFO
+   ===================== ===================================================
+
+A held UPDATE or INVALIDATE (section 6.3) is not finished until its write slot
+issues, so a core reset while it is held makes it read again after the sweep.
 
 Each reset must be held low for at least 40 ns (16 clk_cp cycles, 36 clk_core
 cycles). That covers its own synchronizer (3 cycles of its clock), the status

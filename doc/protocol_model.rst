@@ -206,7 +206,20 @@ writer must discard the words of an unfinished message at its own reset. The
 interface specification implies this ("cross whole") but does not say it. The
 scenario is tests/cases/protocol/cfg_data_core_reset_write.txt.
 
-4.5 Pipeline
+4.5 Where the fixes stand
+-------------------------
+
+The fixes of 4.1 to 4.4 are in the interface specification (section 8, Tables
+11 and 11a) and in the RTL. The cpin crossing FIFO keeps a message until the
+update engine releases it at the point of Table 11a, and a core reset rewinds
+its reader to the first word of that message. The cpout crossing FIFO releases
+a message when its last word is transferred, and a control-plane reset rewinds
+its reader in the same way. Both FIFOs return released words to the writer one
+per cycle, so the crossing pointer stays a Gray code. The write side of each
+FIFO already discarded an unfinished message at its own reset (4.4), and the
+clk_cp side already sent EVENT cp_reset itself (4.3).
+
+4.6 Pipeline
 ------------
 
 The pipeline model finds no error with the rules of the interface
@@ -243,7 +256,7 @@ they differ.
                                                                                     start of the cycle
    D5  The lowest-numbered ready entry replays first.                               simple fixed priority
    D6  A lookup given up rejects the waiting entries of its destination only.       a ready entry already has a route and replays, and
-       The specification says every entry and should say waiting entries.           rejecting it would lose a usable route
+       The interface specification says so in section 5.5.                          rejecting it would lose a usable route
    D7  A close always reads its bank in S2, also when its ID is buffered, and       a buffered write cannot retire under a read that
        compares the buffer including the write entering it in that cycle.           bypasses it
    D8  The model hands a freed ID out again from the cycle after the close's S7,    worst case for the close mark

@@ -217,13 +217,28 @@ R <= 0.86 requests per cycle against the required 0.75. The cpin stream then
 carries about 0.5 words per clk_cp cycle.
 
 The pending-table depth P is the sizing parameter, with 32 planned and 16 to 48
-allowed. Misses arrive at about 0.043 per cycle and wait about 230 cycles, so
+allowed, and 16 chosen. Misses arrive at about 0.043 per cycle and wait about 230 cycles, so
 about 10 entries are in use on average. Because misses come in fours, more than
 16 are in use in about a sixth of the cycles, and a miss that finds the table
 full is rejected with status busy. P is first limited to the depths at which the
 workload run meets 0.75 with margin. Within that range it is set after trial
 synthesis so that the placed instance count comes nearest 48,000. Logic is never
 added to reach that count. The measured figures are kept in the run records.
+
+Table 6a gives the workload figure measured at three depths. Every depth from 16
+to 32 meets 0.75 with margin, and the smallest gives the count nearest 48,000,
+so P is 16. The placed count stays well above 48,000 even at that depth, so the
+planned size is corrected to the measured count in the run records.
+
+.. table:: Table 6a. Workload figure by pending-table depth
+
+   ====== ================ ==========================================
+   P      req_per_cycle    Run
+   ====== ================ ==========================================
+   16     0.8678           scripts/workload_at_depth.sh 16
+   24     0.8664           scripts/workload_at_depth.sh 24
+   32     0.8664           scripts/workload_at_depth.sh 32
+   ====== ================ ==========================================
 
 7 Floorplan
 ===========

@@ -3,8 +3,9 @@
 // ----------------------------------------------------------------------------
 
 module ce_async_fifo #(
-  parameter int WIDTH = 32,
-  parameter int DEPTH = 16
+  parameter int WIDTH       = 32,
+  parameter int DEPTH       = 16,
+  parameter bit LATE_RELEASE = 1'b0
 ) (
   input  logic                    write_clk,
   input  logic                    write_rst,
@@ -23,26 +24,30 @@ module ce_async_fifo #(
   output logic                    next_valid,
   output logic [WIDTH-1:0]        next_word,
   output logic                    next_first,
-  input  logic                    read_pop
+  input  logic                    read_pop,
+  input  logic                    read_release
 );
 
   localparam int ADDRESS = $clog2(DEPTH);
 
   logic [ADDRESS:0]   read_address_q;
+  logic [ADDRESS:0]   start_address_q;
+  logic [ADDRESS:0]   returned_address_q;
   logic [ADDRESS:0]   read_gray_q;
   logic [ADDRESS:0]   messages_read_q;
+  logic [ADDRESS:0]   messages_released_q;
   logic               at_message_start_q;
-  logic               discarding_q;
   logic [ADDRESS:0]   message_gray_seen;
   logic [ADDRESS:0]   messages_written_seen;
   logic [ADDRESS:0]   messages_waiting;
   logic               available;
   logic               head_last;
   logic               read_clear;
-  logic               drop;
   logic               advance;
-  logic               start_after_advance;
+  logic               release_now;
   logic [ADDRESS:0]   next_address;
+  logic [ADDRESS:0]   start_after_release;
+  logic [ADDRESS:0]   released_after_release;
 
   function automatic logic [ADDRESS:0] to_gray(input logic [ADDRESS:0] value);
     return value ^ (value >> 1);
@@ -121,8 +126,11 @@ module ce_async_fifo #(
   // --------------------------------------------------------------------------
 
   // Words are read only inside messages that the synchronized count shows
-  // as whole. After a reset of the read domain alone the rest of a message
-  // that the reader had started is dropped.
+  // as whole. A message leaves the FIFO when it is released: at the pop of
+  // its last word, or with LATE_RELEASE when the reader says it has finished
+  // with it. Only released words are returned to the writer, and a reset of
+  // the read domain alone rewinds the reader to the first word of the oldest
+  // message not yet released, so that message is read again whole.
   ce_sync #(
     .WIDTH (ADDRESS + 1)
   ) u_message_gray_sync (
@@ -141,42 +149,63 @@ module ce_async_fifo #(
   assign next_word = word_q[next_address[ADDRESS-1:0]];
 
   assign read_clear = read_rst && read_other_in_reset;
-  assign read_valid = available && !read_rst && !discarding_q;
+  assign read_valid = available && !read_rst;
   assign read_first = at_message_start_q;
   assign next_valid = read_valid && (!head_last || messages_waiting > (ADDRESS + 1)'(1));
   assign next_first = head_last;
-  assign drop       = available && !read_rst && discarding_q;
 
   // A pop is taken in the first cycle of a reset as well, because the port
   // register may still transfer in that cycle.
-  assign advance             = read_pop || drop;
-  assign start_after_advance = advance ? head_last : at_message_start_q;
+  assign advance = read_pop;
+
+  generate
+    if (LATE_RELEASE) begin : g_late_release
+      logic last_pop;
+
+      assign last_pop               = advance && head_last;
+      assign release_now            = read_release && !read_rst;
+      assign start_after_release    = !release_now ? start_address_q : advance ? next_address : read_address_q;
+      assign released_after_release = !release_now ? messages_released_q : messages_read_q + (ADDRESS + 1)'(last_pop);
+    end else begin : g_release_at_pop
+      assign release_now            = advance && head_last;
+      assign start_after_release    = release_now ? next_address : start_address_q;
+      assign released_after_release = release_now ? messages_read_q + 1'b1 : messages_released_q;
+    end
+  endgenerate
 
   always_ff @(posedge read_clk) begin
     if (read_clear) begin
-      read_address_q  <= '0;
-      read_gray_q     <= '0;
-      messages_read_q <= '0;
-    end else if (advance) begin
-      read_address_q <= next_address;
-      read_gray_q    <= to_gray(next_address);
-      if (head_last) begin
-        messages_read_q <= messages_read_q + 1'b1;
+      read_address_q      <= '0;
+      start_address_q     <= '0;
+      messages_read_q     <= '0;
+      messages_released_q <= '0;
+      at_message_start_q  <= 1'b1;
+    end else begin
+      start_address_q     <= start_after_release;
+      messages_released_q <= released_after_release;
+      if (read_rst) begin
+        read_address_q     <= start_after_release;
+        messages_read_q    <= released_after_release;
+        at_message_start_q <= 1'b1;
+      end else if (advance) begin
+        read_address_q     <= next_address;
+        at_message_start_q <= head_last;
+        if (head_last) begin
+          messages_read_q <= messages_read_q + 1'b1;
+        end
       end
     end
   end
 
+  // Released words go back to the writer one per cycle, so the pointer that
+  // crosses changes one bit of its Gray code at a time
   always_ff @(posedge read_clk) begin
     if (read_clear) begin
-      at_message_start_q <= 1'b1;
-      discarding_q       <= 1'b0;
-    end else begin
-      at_message_start_q <= start_after_advance;
-      if (read_rst) begin
-        discarding_q <= !start_after_advance;
-      end else if (drop && head_last) begin
-        discarding_q <= 1'b0;
-      end
+      returned_address_q <= '0;
+      read_gray_q        <= '0;
+    end else if (returned_address_q != start_address_q) begin
+      returned_address_q <= returned_address_q + 1'b1;
+      read_gray_q        <= to_gray(returned_address_q + 1'b1);
     end
   end
 
@@ -193,8 +222,14 @@ module ce_async_fifo #(
 
   always @(posedge read_clk) begin
     if (!read_clear) begin
-      assert (!read_pop || (available && !discarding_q))
+      assert (!read_pop || available)
         else $error("crossing FIFO popped while empty");
+    end
+    if (!read_rst) begin
+      assert (!(LATE_RELEASE && read_release)
+              || (at_message_start_q && !read_pop && messages_read_q == messages_released_q + 1'b1)
+              || (read_pop && head_last && messages_read_q == messages_released_q))
+        else $error("crossing FIFO released a message that was not read whole, or more than one");
     end
   end
 

@@ -19,6 +19,7 @@ module ce_cp_bridge (
   output logic [31:0] core_word,
   output logic        core_word_first,
   input  logic        core_word_pop,
+  input  logic        core_word_release,
   input  logic        core_msg_push,
   input  logic [31:0] core_msg_word,
   input  logic        core_msg_last,
@@ -120,9 +121,12 @@ module ce_cp_bridge (
   logic                          cpout_head_first_unused;
   logic                          cpout_next_first_unused;
 
+  // A cpin message stays in the FIFO until the core has finished it, so a
+  // core reset makes the core read it again instead of losing it
   ce_async_fifo #(
-    .WIDTH (32),
-    .DEPTH (CPIN_DEPTH)
+    .WIDTH        (32),
+    .DEPTH        (CPIN_DEPTH),
+    .LATE_RELEASE (1'b1)
   ) u_cpin_fifo (
     .write_clk            (clk_cp),
     .write_rst            (cp_rst),
@@ -140,12 +144,14 @@ module ce_cp_bridge (
     .next_valid           (cpin_lookahead_valid_unused),
     .next_word            (cpin_lookahead_word_unused),
     .next_first           (cpin_lookahead_first_unused),
-    .read_pop             (core_word_pop)
+    .read_pop             (core_word_pop),
+    .read_release         (core_word_release)
   );
 
   ce_async_fifo #(
-    .WIDTH (32),
-    .DEPTH (CPOUT_DEPTH)
+    .WIDTH        (32),
+    .DEPTH        (CPOUT_DEPTH),
+    .LATE_RELEASE (1'b0)
   ) u_cpout_fifo (
     .write_clk            (clk_core),
     .write_rst            (core_rst),
@@ -163,7 +169,8 @@ module ce_cp_bridge (
     .next_valid           (cpout_next_valid),
     .next_word            (cpout_next_word),
     .next_first           (cpout_next_first_unused),
-    .read_pop             (cpout_pop)
+    .read_pop             (cpout_pop),
+    .read_release         (1'b0)
   );
 
   assign core_msg_ready = !core_rst && cpout_free != '0;
@@ -173,8 +180,8 @@ module ce_cp_bridge (
   // --------------------------------------------------------------------------
 
   // The port register holds a copy of the FIFO head, which is popped only
-  // when the word transfers. A reset of this domain therefore drops no whole
-  // message, and the reset notice goes out ahead of the queued ones.
+  // when the word transfers. A message partly sent at a reset of this domain
+  // is sent again whole, after the reset notice and ahead of the queued ones.
   logic cpout_is_event_q;
   logic event_pending_q;
   logic cpout_load;

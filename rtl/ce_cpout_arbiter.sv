@@ -11,6 +11,7 @@ module ce_cpout_arbiter
   // Sources, highest priority first
   input  logic        event_valid,
   input  logic [31:0] event_word,
+  input  logic        event_finishes,
   output logic        event_ack,
   input  logic        given_up_valid,
   input  logic [23:0] given_up_dest,
@@ -27,12 +28,14 @@ module ce_cpout_arbiter
   output logic        msg_push,
   output logic [31:0] msg_word,
   output logic        msg_last,
-  input  logic        msg_ready
+  input  logic        msg_ready,
+  output logic        reply_done
 );
 
   logic        out_valid_q;
   logic [31:0] out_word_q;
   logic        out_last_q;
+  logic        out_finishes_q;
   logic        second_valid_q;
   logic [31:0] second_word_q;
   logic        reset_notice_q;
@@ -79,6 +82,7 @@ module ce_cpout_arbiter
   always_ff @(posedge clk) begin
     if (load) begin
       out_last_q <= !cfg_data_ack;
+      out_finishes_q <= second_valid_q || (!reset_notice_q && ((event_ack && event_finishes) || cfg_data_ack));
       if (second_valid_q) begin
         out_word_q <= second_word_q;
       end else if (reset_notice_q) begin
@@ -101,6 +105,9 @@ module ce_cpout_arbiter
   assign msg_push = out_valid_q && msg_ready;
   assign msg_word = out_word_q;
   assign msg_last = out_last_q;
+
+  // Last word of a reply that finishes a cpin message
+  assign reply_done = msg_push && out_last_q && out_finishes_q;
 
   // --------------------------------------------------------------------------
   // Invariants

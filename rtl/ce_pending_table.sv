@@ -467,10 +467,16 @@ module ce_pending_table #(
   end
 
   // Lookup bookkeeping, meaningful only for a waiting leader and set up by
-  // every insert, so it needs no reset.
+  // every insert. It is reset all the same, because the synthesized hold
+  // logic keeps an unknown start value in a four-state netlist simulation.
   always_ff @(posedge clk) begin
     for (int entry = 0; entry < DEPTH; entry++) begin
-      if (miss_write[entry]) begin
+      if (rst) begin
+        leader_q[entry] <= 1'b0;
+        sent_q[entry] <= 1'b0;
+        ticks_q[entry] <= 8'd0;
+        retries_q[entry] <= 4'd0;
+      end else if (miss_write[entry]) begin
         leader_q[entry] <= !miss_installed && !join_leader;
         sent_q[entry] <= 1'b0;
         ticks_q[entry] <= 8'd0;

@@ -19,40 +19,53 @@ module ce_plru (
   logic [2:0] state_q [256];
   logic [2:0] read_state;
 
-  // Victim of the read set
+  // --------------------------------------------------------------------------
+  // Victim read
+  // --------------------------------------------------------------------------
+
+  // The set is read one stage early and the victim registered, so the 256-way
+  // read mux stays out of the way-select cycle. A touch still in flight is not
+  // seen, which changes the victim choice only for back-to-back use of one set.
   assign read_state = state_q[read_set];
 
-  always_comb begin
+  always_ff @(posedge clk) begin
     if (read_state[0]) begin
-      victim_way = {1'b1, read_state[2]};
+      victim_way <= {1'b1, read_state[2]};
     end else begin
-      victim_way = {1'b0, read_state[1]};
+      victim_way <= {1'b0, read_state[1]};
     end
   end
 
-  // Set decode in two halves
-  logic [15:0] touch_high;
-  logic [15:0] touch_low;
+  // --------------------------------------------------------------------------
+  // Touch
+  // --------------------------------------------------------------------------
 
-  always_comb begin
+  // The touch is decoded into row and column selects and registered, and
+  // written one cycle later. The select flops drive the 768 state enables
+  // from next to the state instead of from the S4 set register.
+  logic [15:0] touch_row_q;
+  logic [15:0] touch_column_q;
+  logic [2:0]  touch_bits_q;
+  logic [2:0]  touch_mask_q;
+
+  always_ff @(posedge clk) begin
     for (int nibble = 0; nibble < 16; nibble++) begin
-      touch_high[nibble] = touch_valid && touch_set[7:4] == 4'(nibble);
-      touch_low[nibble] = touch_set[3:0] == 4'(nibble);
+      touch_row_q[nibble] <= touch_valid && touch_set[7:4] == 4'(nibble);
+      touch_column_q[nibble] <= touch_set[3:0] == 4'(nibble);
     end
   end
 
   // Touched way becomes most recently used, so every bit on its path points away
-  logic [2:0] touch_bits;
-  logic [2:0] touch_mask;
-
-  assign touch_bits = touch_clear ? 3'b000 : {!touch_way[0], !touch_way[0], !touch_way[1]};
-  assign touch_mask = touch_clear ? 3'b111 : {touch_way[1], !touch_way[1], 1'b1};
+  always_ff @(posedge clk) begin
+    touch_bits_q <= touch_clear ? 3'b000 : {!touch_way[0], !touch_way[0], !touch_way[1]};
+    touch_mask_q <= touch_clear ? 3'b111 : {touch_way[1], !touch_way[1], 1'b1};
+  end
 
   always_ff @(posedge clk) begin
     for (int set = 0; set < 256; set++) begin
       for (int bit_index = 0; bit_index < 3; bit_index++) begin
-        if (touch_high[set / 16] && touch_low[set % 16] && touch_mask[bit_index]) begin
-          state_q[set][bit_index] <= touch_bits[bit_index];
+        if (touch_row_q[set / 16] && touch_column_q[set % 16] && touch_mask_q[bit_index]) begin
+          state_q[set][bit_index] <= touch_bits_q[bit_index];
         end
       end
     end

@@ -434,7 +434,7 @@ module ce_route_cache
 
   ce_plru u_plru (
     .clk         (clk),
-    .read_set    (s4_set_q),
+    .read_set    (s3_set_q),
     .victim_way  (engine_victim),
     .touch_valid (touch_valid),
     .touch_clear (s4_sweep_q),

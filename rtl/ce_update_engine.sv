@@ -14,6 +14,7 @@ module ce_update_engine
   input  logic [31:0]  word,
   input  logic         word_first,
   output logic         word_pop,
+  output logic         word_release,
   output logic         sweep_busy,
 
   // S1 slot
@@ -58,11 +59,13 @@ module ce_update_engine
   // Outgoing messages
   output logic         event_valid,
   output logic [31:0]  event_word,
+  output logic         event_finishes,
   input  logic         event_ack,
   output logic         cfg_data_valid,
   output logic [7:0]   cfg_data_address,
   output logic [31:0]  cfg_data_value,
-  input  logic         cfg_data_ack
+  input  logic         cfg_data_ack,
+  input  logic         reply_done
 );
 
   typedef enum logic [3:0] {
@@ -90,6 +93,7 @@ module ce_update_engine
   logic [7:0]   cfg_address_q;
   logic [1:0]   words_left_q;
   logic         message_ready_q;
+  logic         outstanding_q;
   logic         held_event_sent_q;
   logic [127:0] route_q;
 
@@ -128,9 +132,24 @@ module ce_update_engine
   assign bump_op = opcode_q == CP_UPDATE || opcode_q == CP_INVALIDATE;
   assign bump_allowed = !bump_op || bump_count_q != BUMP_CAP;
 
-  assign take_first = state_q == STATE_IDLE && !scrub_due_q && !message_ready_q && replies_free && word_valid;
+  assign take_first = state_q == STATE_IDLE && !scrub_due_q && !message_ready_q && !outstanding_q && replies_free && word_valid;
   assign take_more = state_q == STATE_COLLECT && word_valid;
   assign word_pop = take_first || take_more;
+
+  // A message is released from the crossing FIFO once it has taken effect:
+  // at its write slot, at the configuration write, or when its reply has been
+  // written whole toward cpout. Until then a core reset makes it read again.
+  assign word_release = !rst && ((state_q == STATE_WRITE) || (take_more && opcode_q == CP_CFG_WRITE) || reply_done);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      outstanding_q <= 1'b0;
+    end else if (word_release) begin
+      outstanding_q <= 1'b0;
+    end else if (take_first) begin
+      outstanding_q <= 1'b1;
+    end
+  end
 
   // A held bump is announced once
   assign held_event_load = state_q == STATE_IDLE && !scrub_due_q && message_ready_q && !bump_allowed && !held_event_sent_q && !event_valid_q;
@@ -489,11 +508,15 @@ module ce_update_engine
     end
   end
 
+  logic event_finishes_q;
+
   always_ff @(posedge clk) begin
     if (take_first && !is_known) begin
       event_word_q <= {CP_EVENT, EVENT_MALFORMED, word[23:0]};
+      event_finishes_q <= 1'b1;
     end else if (held_event_load) begin
       event_word_q <= {CP_EVENT, EVENT_BUMP_HELD, 16'd0, dest_q[23:16]};
+      event_finishes_q <= 1'b0;
     end
     if (take_first) begin
       cfg_data_address_q <= word[7:0];
@@ -503,6 +526,7 @@ module ce_update_engine
 
   assign event_valid = event_valid_q;
   assign event_word = event_word_q;
+  assign event_finishes = event_finishes_q;
   assign cfg_data_valid = cfg_data_valid_q;
   assign cfg_data_address = cfg_data_address_q;
   assign cfg_data_value = cfg_data_value_q;
@@ -551,6 +575,8 @@ module ce_update_engine
         else $error("update engine: bump past the cap of one pass");
       assert (!(event_ack && !event_valid_q) && !(cfg_data_ack && !cfg_data_valid_q))
         else $error("update engine: reply taken that was not offered");
+      assert (!word_release || outstanding_q || take_more)
+        else $error("update engine: release without a message taken");
     end
   end
 

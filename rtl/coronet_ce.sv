@@ -5,7 +5,7 @@
 module coronet_ce
   import ce_pkg::*;
 #(
-  parameter int PENDING_DEPTH = 32
+  parameter int PENDING_DEPTH = 16
 ) (
   input  logic         clk_core,
   input  logic         clk_cp,
@@ -71,6 +71,7 @@ module coronet_ce
   logic [31:0] word;
   logic        word_first;
   logic        word_pop;
+  logic        word_release;
   logic        msg_push;
   logic [31:0] msg_word;
   logic        msg_last;
@@ -93,6 +94,7 @@ module coronet_ce
     .core_word         (word),
     .core_word_first   (word_first),
     .core_word_pop     (word_pop),
+    .core_word_release (word_release),
     .core_msg_push     (msg_push),
     .core_msg_word     (msg_word),
     .core_msg_last     (msg_last),
@@ -356,11 +358,13 @@ module coronet_ce
 
   logic         event_valid;
   logic [31:0]  event_word;
+  logic         event_finishes;
   logic         event_ack;
   logic         cfg_data_valid;
   logic [7:0]   cfg_data_address;
   logic [31:0]  cfg_data_value;
   logic         cfg_data_ack;
+  logic         reply_done;
 
   ce_update_engine u_update (
     .clk                (clk_core),
@@ -370,6 +374,7 @@ module coronet_ce
     .word               (word),
     .word_first         (word_first),
     .word_pop           (word_pop),
+    .word_release       (word_release),
     .sweep_busy         (sweep_busy),
     .slot_valid         (engine_valid),
     .slot_tag_ce        (engine_tag_ce),
@@ -404,11 +409,13 @@ module coronet_ce
     .scrub_interval     (scrub_interval),
     .event_valid        (event_valid),
     .event_word         (event_word),
+    .event_finishes     (event_finishes),
     .event_ack          (event_ack),
     .cfg_data_valid     (cfg_data_valid),
     .cfg_data_address   (cfg_data_address),
     .cfg_data_value     (cfg_data_value),
-    .cfg_data_ack       (cfg_data_ack)
+    .cfg_data_ack       (cfg_data_ack),
+    .reply_done         (reply_done)
   );
 
   ce_config u_config (
@@ -435,6 +442,7 @@ module coronet_ce
     .rst              (core_rst),
     .event_valid      (event_valid),
     .event_word       (event_word),
+    .event_finishes   (event_finishes),
     .event_ack        (event_ack),
     .given_up_valid   (given_up_valid),
     .given_up_dest    (given_up_dest),
@@ -449,7 +457,8 @@ module coronet_ce
     .msg_push         (msg_push),
     .msg_word         (msg_word),
     .msg_last         (msg_last),
-    .msg_ready        (msg_ready)
+    .msg_ready        (msg_ready),
+    .reply_done       (reply_done)
   );
 
   // --------------------------------------------------------------------------
