@@ -11,7 +11,7 @@ package ce_ref_model_pkg;
   // --------------------------------------------------------------------------
 
   localparam int ID_COUNT      = 512;
-  localparam int PENDING_DEPTH = 32;
+  localparam int PENDING_DEPTH = 16;
   localparam int VERSION_SPAN  = 32768;
   localparam int SWEEP_CYCLES  = 256;
   localparam int RESET_RANGE   = 10;
@@ -152,6 +152,8 @@ package ce_ref_model_pkg;
   typedef struct {
     bit [7:0]  address;
     bit [31:0] value;
+    bit [31:0] reset_value;
+    bit        after_reset;
     bit        optional;
     bit        any;
   } cfg_expect_t;
@@ -303,6 +305,7 @@ package ce_ref_model_pkg;
     int       epoch;
     bit       core_in_reset;
     bit       cp_in_reset;
+    bit       fifos_cleared;
     real      t_core_assert;
     real      t_core_release;
     real      t_ready;
@@ -385,6 +388,7 @@ package ce_ref_model_pkg;
       position         = 0;
       core_in_reset    = 0;
       cp_in_reset      = 0;
+      fifos_cleared    = 0;
       t_core_assert    = 0.0;
       await_core_event = 0;
       await_cp_event   = 0;
@@ -504,6 +508,17 @@ package ce_ref_model_pkg;
       install_since[dest] = t;
     endfunction
 
+    function bit [31:0] reset_register_value(bit [7:0] address);
+      case (address)
+        REG_ID:             return BLOCK_ID;
+        REG_LOOKUP_TIMEOUT: return 64;
+        REG_LOOKUP_RETRIES: return 3;
+        REG_DEFAULT_RANGE:  return RESET_RANGE;
+        REG_SCRUB_INTERVAL: return 512;
+        default:            return 0;
+      endcase
+    endfunction
+
     function bit [31:0] register_value(bit [7:0] address);
       case (address)
         REG_ID, REG_LOOKUP_TIMEOUT, REG_LOOKUP_RETRIES, REG_DEFAULT_RANGE, REG_SCRUB_INTERVAL, REG_ISN_SEED:
@@ -551,10 +566,12 @@ package ce_ref_model_pkg;
           end
         end
         MSG_CFG_READ: begin
-          c.address  = m.address;
-          c.value    = register_value(m.address);
-          c.optional = !certain;
-          c.any      = !certain || (m.address <= 7 && cfg_unknown[m.address[2:0]]);
+          c.address     = m.address;
+          c.value       = register_value(m.address);
+          c.reset_value = 0;
+          c.after_reset = 0;
+          c.optional    = !certain;
+          c.any         = !certain || (m.address <= 7 && cfg_unknown[m.address[2:0]]);
           cfg_expect.push_back(c);
         end
         default: begin
@@ -583,7 +600,9 @@ package ce_ref_model_pkg;
 
     // A message accepted shortly before a core reset may have been applied and
     // then swept away, or may still be queued and applied after the sweep, so it
-    // is carried into the next epoch as uncertain.
+    // is carried into the next epoch as uncertain. A CFG_READ is answered once
+    // either way, before the reset with the old value or after it with the reset
+    // value, and a malformed word gets its one EVENT malformed.
     function void core_reset_asserted(real t);
       if (core_in_reset)
         return;
@@ -597,6 +616,19 @@ package ce_ref_model_pkg;
       pre_reset_dest.delete();
       foreach (outstanding[tag])
         pre_reset_dest[outstanding[tag].dest] = 1;
+      foreach (cfg_expect[i]) begin
+        cfg_expect[i].after_reset = 1;
+        cfg_expect[i].reset_value = reset_register_value(cfg_expect[i].address);
+        if (cfg_expect[i].address == REG_STATUS)
+          cfg_expect[i].any = 1;
+      end
+      if (cp_in_reset)
+        both_in_reset();
+    endfunction
+
+    // Both crossing FIFOs are cleared, so every owed answer may be lost
+    function void both_in_reset();
+      fifos_cleared = 1;
       foreach (cfg_expect[i]) begin
         cfg_expect[i].optional = 1;
         cfg_expect[i].any      = 1;
@@ -614,12 +646,22 @@ package ce_ref_model_pkg;
       epoch++;
       clear_core_state();
       await_core_event = 1;
+      // Answers of carried messages are already owed from their first application
       foreach (carried[i])
-        apply_message(carried[i], 0, t);
-      foreach (held_in_reset[i])
-        apply_message(held_in_reset[i], held_in_reset[i].t_first > t_core_assert + 10.0, t);
+        if (carried[i].kind != MSG_CFG_READ && carried[i].kind != MSG_MALFORMED)
+          apply_message(carried[i], 0, t);
+      foreach (held_in_reset[i]) begin
+        bit early;
+        bit answered;
+        early    = held_in_reset[i].t_first <= t_core_assert + 10.0;
+        answered = held_in_reset[i].kind == MSG_CFG_READ || held_in_reset[i].kind == MSG_MALFORMED;
+        apply_message(held_in_reset[i], !fifos_cleared && (!early || answered), t);
+        if (early && held_in_reset[i].kind == MSG_CFG_READ)
+          cfg_expect[$].any = 1;
+      end
       carried.delete();
       held_in_reset.delete();
+      fifos_cleared = 0;
       if (dropped > 0)
         note($sformatf("core reset dropped %0d requests in flight", dropped));
     endfunction
@@ -628,14 +670,12 @@ package ce_ref_model_pkg;
       t_ready = t;
     endfunction
 
+    // A cpout message cut by the reset is sent again whole, so nothing owed is lost
     function void cp_reset_asserted(real t);
       cp_in_reset = 1;
       t_cp_reset  = t;
-      // The oldest undelivered message may sit in the clk_cp output stage
-      if (cfg_expect.size() > 0)
-        cfg_expect[0].optional = 1;
-      if (malformed_expect.size() > 0)
-        malformed_expect[0].optional = 1;
+      if (core_in_reset)
+        both_in_reset();
     endfunction
 
     function void cp_reset_released(real t);
@@ -1112,7 +1152,7 @@ package ce_ref_model_pkg;
         error($sformatf("CFG_DATA first word %08h has reserved bits set", first));
       while (cfg_expect.size() > 0) begin
         e = cfg_expect[0];
-        if (e.address == first[7:0] && (e.any || e.value == data)) begin
+        if (e.address == first[7:0] && (e.any || e.value == data || (e.after_reset && e.reset_value == data))) begin
           void'(cfg_expect.pop_front());
           return;
         end

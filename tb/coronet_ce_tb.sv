@@ -899,7 +899,7 @@ module coronet_ce_tb;
   // Misses, coalescing, time-outs and a full pending table
   // --------------------------------------------------------------------------
 
-  task automatic check_lookup_spacing(bit [23:0] dest, int expected, int timeout);
+  task automatic check_lookup_spacing(bit [23:0] dest, int expected, int timeout, real slack = 8.0);
     real gap;
     real low;
     real high;
@@ -907,8 +907,8 @@ module coronet_ce_tb;
       model.error($sformatf("%06h got %0d LOOKUPs, expected %0d", dest, lookups_of(dest), expected));
       return;
     end
-    low  = 16.0 * ((timeout == 0 ? 1 : timeout) - 1) * core_period - 8.0;
-    high = 16.0 * (timeout == 0 ? 1 : timeout) * core_period + 8.0;
+    low  = 16.0 * ((timeout == 0 ? 1 : timeout) - 1) * core_period - slack;
+    high = 16.0 * (timeout == 0 ? 1 : timeout) * core_period + slack;
     for (int i = 1; i < fm_lookup_t[dest].size(); i++) begin
       gap = fm_lookup_t[dest][i] - fm_lookup_t[dest][i-1];
       if (gap < low || gap > high)
@@ -928,8 +928,8 @@ module coronet_ce_tb;
     longint    hold_end;
     int        late_accepted;
 
-    // Coalescing of four misses per destination
-    for (int d = 0; d < 6; d++) begin
+    // Coalescing of four misses per destination, as many as fill the table
+    for (int d = 0; d < PENDING_DEPTH / 4; d++) begin
       dest = 24'h31_0000 + 24'(d * 24'h0101 + 1);
       for (int i = 0; i < 4; i++)
         tags.push_back(open_request(dest, 16'(d * 4 + i), i == 0 ? 0 : $urandom_range(2)));
@@ -937,7 +937,7 @@ module coronet_ce_tb;
     requests_done();
     foreach (tags[i])
       expect_status(tags[i], ST_OK, "coalesced miss");
-    for (int d = 0; d < 6; d++)
+    for (int d = 0; d < PENDING_DEPTH / 4; d++)
       if (lookups_of(24'h31_0000 + 24'(d * 24'h0101 + 1)) != 1)
         model.error($sformatf("four coalesced misses sent %0d LOOKUPs", lookups_of(24'h31_0000 + 24'(d * 24'h0101 + 1))));
     close_all();
@@ -989,7 +989,135 @@ module coronet_ce_tb;
     cp_cycles(20);
     check_lookup_spacing(dest, 1, 0);
 
-    // Pending table full: the 33rd miss and later are busy, and hits still flow
+    // Every entry holds a lookup that times out. The opens come every third cycle,
+    // slower than cpout drains, so the first sends do not queue; resends that time
+    // out on one tick queue behind each other by up to one clk_cp cycle each.
+    fm_send(cfg_write_message(REG_LOOKUP_TIMEOUT, 6));
+    fm_send(cfg_write_message(REG_LOOKUP_RETRIES, 1));
+    settle();
+    tags.delete();
+    dead_dests.delete();
+    for (int i = 0; i < PENDING_DEPTH; i++) begin
+      dest = spare_dest(8'h34, i);
+      dead_dests.push_back(dest);
+      fm_dead[dest]    = 1;
+      model.dead[dest] = 1;
+      tags.push_back(open_request(dest, 16'(i), i == 0 ? 0 : 2));
+    end
+    requests_done();
+    foreach (tags[i])
+      expect_status(tags[i], ST_NO_ROUTE, "lookup of a full table never answered");
+    cp_cycles(20);
+    foreach (dead_dests[i]) begin
+      check_lookup_spacing(dead_dests[i], 2, 6, 8.0 + CP_PERIOD * PENDING_DEPTH);
+      if (!model.given_up.exists(dead_dests[i]) || model.given_up[dead_dests[i]] != 1)
+        model.error($sformatf("%06h given up without exactly one EVENT lookup_given_up", dead_dests[i]));
+    end
+
+    // A follower gives up together with its own leader and with no other. It takes
+    // the last entry. The leaders come six cycles apart, so the first one gives up
+    // several ticks before the follower's leader, and busy opens of its destination
+    // keep it in the join match until then.
+    tags.delete();
+    dead_dests.delete();
+    for (int i = 0; i < PENDING_DEPTH - 1; i++) begin
+      dest = spare_dest(8'h38, i);
+      dead_dests.push_back(dest);
+      fm_dead[dest]    = 1;
+      model.dead[dest] = 1;
+      tags.push_back(open_request(dest, 16'(i), i == 0 ? 0 : 5));
+    end
+    tags.push_back(open_request(dest, 16'h00FF, 2));
+    while (status_of(tags[0]) == -1 && model.outstanding.num() + req_queue.size() < 400) begin
+      void'(open_request(dead_dests[0], 16'h0100, 3));
+      core_cycles(4);
+    end
+    requests_done();
+    foreach (tags[i])
+      expect_status(tags[i], ST_NO_ROUTE, "leader or follower of a lookup given up");
+    if (model.results.exists(tags[$]) && model.results.exists(tags[$-1])
+        && (model.results[tags[$]].seen_edge > model.results[tags[$-1]].seen_edge + 16
+            || model.results[tags[$]].seen_edge + 16 < model.results[tags[$-1]].seen_edge))
+      model.error($sformatf("the follower of a lookup given up ended at edge %0d, its leader at %0d",
+                            model.results[tags[$]].seen_edge, model.results[tags[$-1]].seen_edge));
+
+    // A lookup not yet taken by cpout does not time out. EVENT malformed words fill
+    // the cpout crossing first, so that no LOOKUP leaves during the hold.
+    model.lookup_strict = 0;
+    fm_ready_low = 1;
+    for (int i = 0; i < 12; i++)
+      fm_send(raw_message({4'hF, 28'(i)}));
+    fm_idle();
+    core_cycles(100);
+    tags.delete();
+    dead_dests.delete();
+    for (int i = 0; i < PENDING_DEPTH; i++) begin
+      dest = spare_dest(8'h35, i);
+      dead_dests.push_back(dest);
+      fm_dead[dest]    = 1;
+      model.dead[dest] = 1;
+      tags.push_back(open_request(dest, 16'(i)));
+    end
+    core_cycles(6 * 16 * 2 * 3);
+    foreach (tags[i])
+      if (status_of(tags[i]) != -1)
+        model.error($sformatf("open of %06h ended %s while its LOOKUP waited for cpout", dead_dests[i],
+                              status_name(status_of(tags[i]))));
+    fm_ready_low = 0;
+    requests_done();
+    foreach (tags[i])
+      expect_status(tags[i], ST_NO_ROUTE, "lookup held back by cpout, then never answered");
+    cp_cycles(20);
+    foreach (dead_dests[i]) begin
+      if (lookups_of(dead_dests[i]) != 2)
+        model.error($sformatf("%06h got %0d LOOKUPs after cpout was held, expected 2", dead_dests[i],
+                              lookups_of(dead_dests[i])));
+      if (!model.given_up.exists(dead_dests[i]) || model.given_up[dead_dests[i]] != 1)
+        model.error($sformatf("%06h given up without exactly one EVENT lookup_given_up", dead_dests[i]));
+    end
+    model.lookup_strict = 1;
+
+    // A core reset empties the pending table
+    fm_send(cfg_write_message(REG_LOOKUP_TIMEOUT, 255));
+    settle();
+    tags.delete();
+    dead_dests.delete();
+    for (int i = 0; i < PENDING_DEPTH; i++) begin
+      dest = spare_dest(8'h36, i);
+      dead_dests.push_back(dest);
+      fm_dead[dest]    = 1;
+      model.dead[dest] = 1;
+      void'(open_request(dest, 16'(i)));
+    end
+    core_cycles(100);
+    fm_send(cfg_read_message(REG_STATUS));
+    settle();
+    core_reset_pulse(RESET_MINIMUM);
+    wait (core_wait_ready == 0);
+    fm_send(cfg_read_message(REG_STATUS));
+    settle();
+    for (int i = 0; i < PENDING_DEPTH; i++) begin
+      dest = spare_dest(8'h37, i);
+      dead_dests.push_back(dest);
+      fm_dead[dest]    = 1;
+      model.dead[dest] = 1;
+      tags.push_back(open_request(dest, 16'(i)));
+    end
+    core_cycles(100);
+    foreach (tags[i])
+      if (status_of(tags[i]) != -1)
+        model.error($sformatf("miss after a core reset ended %s with the table emptied by the reset",
+                              status_name(status_of(tags[i]))));
+    foreach (dead_dests[i]) begin
+      fm_dead[dead_dests[i]] = 0;
+      fm_send(fill_message(dead_dests[i], random_route(4)));
+    end
+    requests_done();
+    foreach (tags[i])
+      expect_status(tags[i], ST_OK, "miss after a core reset, answered");
+    close_all();
+
+    // Pending table full: misses beyond its depth are busy, and hits still flow
     fm_delay = 100;
     fm_send(cfg_write_message(REG_LOOKUP_TIMEOUT, 255));
     fm_send(cfg_write_message(REG_LOOKUP_RETRIES, 3));
@@ -1087,12 +1215,96 @@ module coronet_ce_tb;
       wait_result(tags[i]);
   endtask
 
+  // Tree replacement state as the bench keeps it: bit 0 names the half that holds
+  // the victim (1: ways 2 and 3), bit 1 the victim in ways 0 and 1, bit 2 in 2 and 3
+  function automatic bit [2:0] plru_touch(bit [2:0] state, int way);
+    if (way < 2) begin
+      state[0] = 1;
+      state[1] = (way == 0);
+    end else begin
+      state[0] = 0;
+      state[2] = (way == 2);
+    end
+    return state;
+  endfunction
+
+  function automatic int plru_victim(bit [2:0] state);
+    return state[0] ? 2 + state[2] : state[1];
+  endfunction
+
+  function automatic bit [23:0] sweep_dest(int set, int index);
+    return {8'hA0 + 8'(index), 8'(set), 8'hA0 + 8'(index)};
+  endfunction
+
+  // Every set, from a cleared cache: four fills, a hit on a way that differs
+  // between sets one bit apart, then four fills that each evict the way that the
+  // tree names. The sets advance step by step together, so each set sees the
+  // touches of all the others between its own.
+  task automatic replacement_every_set();
+    bit [2:0] state[256];
+    int       resident[256][4];
+    int       way;
+    int       victim;
+    int       missed;
+    int       tags[$];
+
+    core_reset_pulse(RESET_MINIMUM);
+    wait (core_wait_ready == 0);
+    foreach (state[set])
+      state[set] = '0;
+
+    for (int index = 0; index < 4; index++)
+      for (int set = 0; set < 256; set++) begin
+        fm_send(fill_message(sweep_dest(set, index), random_route(4)));
+        resident[set][index] = index;
+        state[set] = plru_touch(state[set], index);
+      end
+    settle();
+
+    for (int set = 0; set < 256; set++) begin
+      way = (set ^ (set >> 2) ^ (set >> 4) ^ (set >> 6)) & 3;
+      tags.push_back(open_request(sweep_dest(set, way), 16'(set), 2));
+      state[set] = plru_touch(state[set], way);
+    end
+    requests_done();
+    foreach (tags[i])
+      expect_status(tags[i], ST_OK, "hit before the evicting fills");
+    close_all();
+
+    for (int index = 4; index < 8; index++)
+      for (int set = 0; set < 256; set++) begin
+        victim = plru_victim(state[set]);
+        fm_send(fill_message(sweep_dest(set, index), random_route(4)));
+        resident[set][victim] = index;
+        state[set] = plru_touch(state[set], victim);
+      end
+    settle();
+
+    missed = 0;
+    for (int way_index = 0; way_index < 4; way_index++) begin
+      tags.delete();
+      for (int set = 0; set < 256; set++)
+        tags.push_back(open_request(sweep_dest(set, resident[set][way_index]), 16'(set), 2));
+      requests_done();
+      for (int set = 0; set < 256; set++)
+        if (lookups_of(sweep_dest(set, resident[set][way_index])) != 0) begin
+          missed++;
+          if (missed <= 8)
+            model.error($sformatf("set %02h: %06h missed, so the fills evicted another way than the tree named",
+                                  set, sweep_dest(set, resident[set][way_index])));
+        end
+      close_all();
+    end
+    $display("replacement in every set: %0d of 1024 expected residents missed", missed);
+  endtask
+
   task automatic test_races();
     int        tags[$];
     int        tag;
     int        busy;
     int        previous;
     int        mixed;
+    int        invalidate_mixed;
     bit [23:0] dest;
     bit [23:0] dead_dests[$];
     bit [23:0] set_dests[5];
@@ -1102,7 +1314,8 @@ module coronet_ce_tb;
     install_hot(64);
 
     // Open against UPDATE and INVALIDATE of its group
-    mixed = 0;
+    mixed            = 0;
+    invalidate_mixed = 0;
     for (int offset = 0; offset < 8; offset++) begin
       dest = hot(8 + offset);
       race_stream(dest, 40, update_message(dest, $urandom_range(15, 4), random_route(4)), 2 * offset, tags);
@@ -1114,24 +1327,33 @@ module coronet_ce_tb;
       expect_status(tag, ST_OK, "open after the racing UPDATE");
       close_all();
 
+      // Every open after the INVALIDATE misses and waits, so the stream is no longer than the table
       dest = hot(24 + offset);
-      race_stream(dest, 28, invalidate_message(dest[23:16], $urandom_range(15, 4)), 2 * offset, tags);
+      race_stream(dest, PENDING_DEPTH, invalidate_message(dest[23:16], $urandom_range(15, 4)), offset, tags);
       foreach (tags[i])
         if (status_of(tags[i]) != ST_OK)
           model.error($sformatf("open racing INVALIDATE ended %s", status_name(status_of(tags[i]))));
+      if (status_of(tags[0]) == ST_OK && status_of(tags[$]) == ST_OK
+          && model.results[tags[0]].version != model.results[tags[$]].version)
+        invalidate_mixed++;
       settle();
       close_all();
     end
-    $display("%0d of 8 streams racing an UPDATE saw both versions", mixed);
+    $display("%0d of 8 streams racing an UPDATE and %0d of 8 racing an INVALIDATE saw both versions", mixed,
+             invalidate_mixed);
     if (mixed < 4)
       model.error("too few UPDATEs landed inside their stream of opens to test the race");
 
-    // Open against FILL of its destination
+    // Open against FILL of its destination. The FILL is written about 16 cycles after
+    // its last word crosses, and every open of the burst before that takes an entry,
+    // so the burst starts a few cycles late to stay within the table.
     for (int round = 0; round < 4; round++) begin
       int fills_before;
+      int filled_cycles;
       dest     = 24'h41_0000 + 24'(round * 24'h0305 + 3);
       fm_delay = 40 + 37 * round;
-      fills_before = fm_accepted.size();
+      fills_before  = fm_accepted.size();
+      filled_cycles = 0;
       tags.delete();
       for (int i = 0; i < 400; i++) begin
         bit filled;
@@ -1139,9 +1361,11 @@ module coronet_ce_tb;
         for (int j = fills_before; j < fm_accepted.size(); j++)
           if (fm_accepted[j].kind == MSG_FILL && fm_accepted[j].dest == dest)
             filled = 1;
-        if (filled || i % 20 == 0)
+        if (filled)
+          filled_cycles++;
+        if (filled_cycles > 5 + round || (!filled && i < 40 && i % 20 == 0))
           tags.push_back(open_request(dest, 16'(i)));
-        if (filled && tags.size() > 60)
+        if (filled && tags.size() > 50)
           break;
         core_cycles(1);
       end
@@ -1261,6 +1485,8 @@ module coronet_ce_tb;
       core_cycles(20);
     end
     close_all();
+
+    replacement_every_set();
   endtask
 
   // --------------------------------------------------------------------------
@@ -1367,6 +1593,32 @@ module coronet_ce_tb;
     fm_gap_percent = 0;
   endtask
 
+  // cpout messages taken since the given word: first words, and CFG_DATA's data beside
+  function automatic void cpout_messages_since(int from, ref bit [31:0] firsts[$], ref bit [31:0] datas[$]);
+    int i;
+    firsts.delete();
+    datas.delete();
+    i = from;
+    while (i < cpout_log.size()) begin
+      firsts.push_back(cpout_log[i]);
+      if (cpout_log[i][31:28] == CPOUT_CFG_DATA && i + 1 < cpout_log.size()) begin
+        datas.push_back(cpout_log[i + 1]);
+        i += 2;
+      end else begin
+        datas.push_back('0);
+        i++;
+      end
+    end
+  endfunction
+
+  function automatic string cpout_text(bit [31:0] firsts[$], bit [31:0] datas[$]);
+    string text;
+    text = "";
+    foreach (firsts[i])
+      text = {text, $sformatf(" %08h", firsts[i]), firsts[i][31:28] == CPOUT_CFG_DATA ? $sformatf(":%08h", datas[i]) : ""};
+    return text;
+  endfunction
+
   // --------------------------------------------------------------------------
   // Core reset alone
   // --------------------------------------------------------------------------
@@ -1380,6 +1632,16 @@ module coronet_ce_tb;
     route_t    old_route;
     route_t    new_route;
     int        words_before;
+    int        accepted_before;
+    int        answered_before;
+    int        answered_after;
+    int        event_at;
+    int        data_at;
+    int        data_count;
+    int        malformed_count;
+    bit [31:0] firsts[$];
+    bit [31:0] datas[$];
+    bit [23:0] sweep_checks[3];
 
     // Mid-traffic, with a request waiting when the reset ends
     install_hot(64);
@@ -1459,6 +1721,107 @@ module coronet_ce_tb;
         model.error("the second word of a CFG_DATA did not follow its first across a core reset");
     end
 
+    // CFG_READ across a core reset, asserted in each core cycle from the word's
+    // acceptance on cpin to well after its CFG_DATA is written. An answer written
+    // before the reset carries the written value, and one after it the reset value.
+    // Either way it comes exactly once and whole.
+    answered_before = 0;
+    answered_after  = 0;
+    for (int delay = 0; delay < 16; delay++) begin
+      fm_send(cfg_write_message(REG_LOOKUP_RETRIES, 9));
+      settle();
+      accepted_before = fm_accepted.size();
+      words_before    = cpout_log.size();
+      fm_send(cfg_read_message(REG_LOOKUP_RETRIES));
+      while (fm_accepted.size() == accepted_before)
+        @(posedge clk_core);
+      core_cycles(delay);
+      #0.3;
+      core_reset_pulse(RESET_MINIMUM);
+      wait (core_wait_ready == 0);
+      cp_cycles(60);
+      cpout_messages_since(words_before, firsts, datas);
+      event_at   = -1;
+      data_at    = -1;
+      data_count = 0;
+      foreach (firsts[i]) begin
+        if (firsts[i] == 32'hA000_0000 && event_at < 0)
+          event_at = i;
+        if (firsts[i] == {CPOUT_CFG_DATA, 20'd0, REG_LOOKUP_RETRIES}) begin
+          data_at = i;
+          data_count++;
+        end
+      end
+      if (event_at < 0 || data_count != 1 || firsts.size() != 2) begin
+        model.error($sformatf("CFG_READ with core reset %0d cycles after it: cpout%s, expected one CFG_DATA and EVENT core_reset",
+                              delay, cpout_text(firsts, datas)));
+      end else if (data_at < event_at) begin
+        answered_before++;
+        if (datas[data_at] != 9)
+          model.error($sformatf("CFG_DATA ahead of EVENT core_reset carries %0d, not the written 9", datas[data_at]));
+      end else begin
+        answered_after++;
+        if (datas[data_at] != 3)
+          model.error($sformatf("CFG_DATA after EVENT core_reset carries %0d, not the reset value 3", datas[data_at]));
+      end
+    end
+    $display("CFG_READ across a core reset: answered ahead of EVENT core_reset %0d times, after it %0d times",
+             answered_before, answered_after);
+    if (answered_before == 0 || answered_after == 0)
+      model.error("bench: the core resets did not reach both sides of the CFG_DATA write");
+
+    // The sweep clears every way. The second FILL leaves the route in the update
+    // engine's last tag read, and no scrub visit reads another set before the reset.
+    check_dest = 24'h62_0044;
+    new_route  = random_route(4);
+    fm_send(cfg_write_message(REG_SCRUB_INTERVAL, 16'hFFFF));
+    fm_send(fill_message(check_dest, new_route));
+    fm_send(fill_message(check_dest, new_route));
+    settle();
+    core_reset_pulse(RESET_MINIMUM);
+    wait (core_wait_ready == 0);
+    foreach (sweep_checks[i]) begin
+      sweep_checks[i] = {check_dest[23:8], check_dest[7:0] + 8'(i)};
+      words_before = lookups_of(sweep_checks[i]);
+      open_and_wait(sweep_checks[i], 16'h0210, tag);
+      expect_status(tag, ST_OK, "open after the sweep");
+      if (lookups_of(sweep_checks[i]) != words_before + 1)
+        model.error($sformatf("%06h hit after the core reset although the sweep clears every way", sweep_checks[i]));
+    end
+    close_all();
+
+    // A CFG_READ taken while cpout is full stays unfinished until its CFG_DATA is
+    // written, so a core reset makes the core read it again. EVENT malformed words
+    // fill the cpout crossing first. Their number is swept so that the reset finds
+    // the CFG_READ queued, taken, with one CFG_DATA word written, or answered.
+    for (int count = 6; count <= 12; count++) begin
+      fm_send(cfg_write_message(REG_LOOKUP_RETRIES, 9));
+      settle();
+      words_before = cpout_log.size();
+      fm_ready_low = 1;
+      for (int i = 0; i < count; i++)
+        fm_send(raw_message({4'hE, 4'h0, 8'(count), 16'(i)}));
+      fm_send(cfg_read_message(REG_LOOKUP_RETRIES));
+      fm_idle();
+      core_cycles(100);
+      core_reset_pulse(RESET_MINIMUM);
+      wait (core_wait_ready == 0);
+      fm_ready_low = 0;
+      cp_cycles(100);
+      cpout_messages_since(words_before, firsts, datas);
+      data_count      = 0;
+      malformed_count = 0;
+      foreach (firsts[i]) begin
+        if (firsts[i] == {CPOUT_CFG_DATA, 20'd0, REG_LOOKUP_RETRIES})
+          data_count++;
+        if (firsts[i][31:24] == {CPOUT_EVENT, EV_MALFORMED})
+          malformed_count++;
+      end
+      if (data_count != 1 || malformed_count != count)
+        model.error($sformatf("%0d malformed words and a CFG_READ held by cpout at a core reset: cpout%s", count,
+                              cpout_text(firsts, datas)));
+    end
+
     // UPDATE sent in the first cycle after release, then an INVALIDATE of its group
     check_dest = 24'h61_0033;
     old_route  = random_route(4);
@@ -1502,7 +1865,10 @@ module coronet_ce_tb;
     bit [23:0] dest;
     bit [23:0] poison_dest;
     bit [23:0] check_dest;
+    bit [23:0] queued_dests[2];
     int        versions[8];
+    bit [31:0] firsts[$];
+    bit [31:0] datas[$];
 
     // Mid-traffic
     install_hot(64);
@@ -1589,23 +1955,56 @@ module coronet_ce_tb;
       close_all();
     end
 
-    // Reset after the first word of a CFG_DATA on cpout
-    fm_ready_low = 1;
-    fm_send(cfg_read_message(REG_ID));
-    while (!(cpout_valid === 1'b1 && cpout_data[31:28] == CPOUT_CFG_DATA))
-      @(posedge clk_cp);
-    take_one_cpout_word();
-    #0.3;
-    words_before = cpout_log.size();
-    if (cpout_log.size() == 0 || cpout_log[$][31:28] != CPOUT_CFG_DATA)
-      model.error("bench: the first word of the CFG_DATA was not taken before the reset");
-    cp_reset_pulse(RESET_MINIMUM);
-    fm_ready_low = 0;
-    cp_cycles(40);
-    if (cpout_log.size() <= words_before || cpout_log[words_before] != 32'hA100_0000)
-      model.error("the first cpout word after the control-plane reset is not EVENT cp_reset");
+    // Reset with a CFG_DATA on cpout, before and after its first word is taken:
+    // EVENT cp_reset, then the CFG_DATA again whole, once
+    for (int taken = 0; taken <= 1; taken++) begin
+      fm_ready_low = 1;
+      fm_send(cfg_read_message(REG_LOOKUP_TIMEOUT));
+      while (!(cpout_valid === 1'b1 && cpout_data[31:28] == CPOUT_CFG_DATA))
+        @(posedge clk_cp);
+      if (taken)
+        take_one_cpout_word();
+      #0.3;
+      if (taken && (cpout_log.size() == 0 || cpout_log[$][31:28] != CPOUT_CFG_DATA))
+        model.error("bench: the first word of the CFG_DATA was not taken before the reset");
+      words_before = cpout_log.size();
+      cp_reset_pulse(RESET_MINIMUM);
+      fm_ready_low = 0;
+      cp_cycles(40);
+      cpout_messages_since(words_before, firsts, datas);
+      if (firsts.size() != 2 || firsts[0] != 32'hA100_0000 || firsts[1] != {CPOUT_CFG_DATA, 20'd0, REG_LOOKUP_TIMEOUT}
+          || datas[1] != 64)
+        model.error($sformatf("control-plane reset with CFG_DATA on cpout, word 1 taken %0d: cpout%s, expected EVENT cp_reset and CFG_DATA 01 = 64",
+                              taken, cpout_text(firsts, datas)));
+    end
     fm_send(cfg_read_message(REG_LOOKUP_RETRIES));
     settle();
+
+    // Reset with two LOOKUPs queued on cpout: EVENT cp_reset first, then the queued
+    // LOOKUPs, then both again because they had been sent
+    queued_dests = '{24'h7A_0101, 24'h7B_0202};
+    fm_ready_low = 1;
+    words_before = cpout_log.size();
+    tags.delete();
+    foreach (queued_dests[i])
+      tags.push_back(open_request(queued_dests[i], 16'h0600));
+    core_cycles(40);
+    #0.3;
+    cp_reset_pulse(RESET_MINIMUM);
+    fm_ready_low = 0;
+    requests_done();
+    foreach (tags[i])
+      expect_status(tags[i], ST_OK, "miss whose LOOKUP was queued at a control-plane reset");
+    cpout_messages_since(words_before, firsts, datas);
+    if (firsts.size() < 5 || firsts[0] != 32'hA100_0000
+        || firsts[1] != {CPOUT_LOOKUP, 4'd0, queued_dests[0]} || firsts[2] != {CPOUT_LOOKUP, 4'd0, queued_dests[1]}
+        || firsts[3] != {CPOUT_LOOKUP, 4'd0, queued_dests[0]} || firsts[4] != {CPOUT_LOOKUP, 4'd0, queued_dests[1]})
+      model.error($sformatf("control-plane reset with two LOOKUPs queued: cpout%s", cpout_text(firsts, datas)));
+    foreach (queued_dests[i])
+      if (lookups_of(queued_dests[i]) != 2)
+        model.error($sformatf("%06h got %0d LOOKUPs across the control-plane reset, expected 2", queued_dests[i],
+                              lookups_of(queued_dests[i])));
+    close_all();
   endtask
 
   // --------------------------------------------------------------------------
@@ -1775,6 +2174,7 @@ module coronet_ce_tb;
     int        close_tags[$];
     int        id;
     int        guard;
+    int        burst_base[4];
 
     install_hot(8);
 
@@ -1852,13 +2252,16 @@ module coronet_ce_tb;
       open_and_wait(hot(2), 16'h0E00 + 16'(offset), tag);
     end
 
-    // Bank 0 write-buffer burst: five opens given even IDs, then closes of older even IDs
-    for (int round = 0; round < 2; round++) begin
+    // Bank 0 write-buffer burst: five opens given even IDs, then closes of older even IDs.
+    // The later rounds use IDs from 200 and 310, whose rows set the upper row bits
+    // that the first two rounds leave clear in the buffer entries.
+    burst_base = '{0, 40, 200, 310};
+    for (int round = 0; round < 4; round++) begin
       tags.delete();
       new_ids.delete();
       close_tags.delete();
       for (int i = 0; i < 5; i++) begin
-        id = 40 * round + 2 * i;
+        id = burst_base[round] + 2 * i;
         tag = close_request(id, model.connection[id].tenant);
         wait_result(tag);
         expect_status(tag, ST_OK, "close freeing an even ID");
@@ -1867,10 +2270,10 @@ module coronet_ce_tb;
       for (int i = 0; i < 5; i++)
         tags.push_back(open_request(hot(3 + i % 4), 16'h0F00 + 16'(10 * round + i)));
       for (int i = 0; i < 10; i++) begin
-        id = 40 * round + 10 + 2 * i;
+        id = burst_base[round] + 10 + 2 * i;
         close_tags.push_back(close_request(id, model.connection[id].tenant));
       end
-      if (round == 0) begin
+      if (round % 2 == 0) begin
         foreach (tags[i]) begin
           wait_result(tags[i], 50);
           if (status_of(tags[i]) == ST_OK)
