@@ -9,7 +9,7 @@ CONFIG       := signoff/$(DESIGN).toml
 BUILD        := build
 THREADS      ?= 8
 
-.PHONY: all model lint bench ci ci-function ci-flow ci-early signoff handoff clean
+.PHONY: all model lint bench ci ci-function ci-flow ci-early signoff check-tracks-final check-vt-final scan-flush-final clean
 
 all: place
 
@@ -17,6 +17,11 @@ all: place
 # Physical flow stages
 # ------------------------------------------------------------------------------
 include flow/flow.mk
+
+# ------------------------------------------------------------------------------
+# Project checks of targets that sign-off does not measure
+# ------------------------------------------------------------------------------
+include scripts/checks.mk
 
 # ------------------------------------------------------------------------------
 # Protocol models (outside CI)
@@ -31,7 +36,7 @@ RTL_FILES := $(shell python3 -c "import json;print(' '.join(json.load(open('desi
 TB_FILES  := $(wildcard tb/models/*.sv) $(wildcard tb/*.sv)
 
 lint:
-	verilator --lint-only -Wall -Wno-DECLFILENAME -Irtl --top-module $(DESIGN) $(RTL_FILES) tb/models/*.sv
+	verilator --lint-only -Wall -Wno-DECLFILENAME -Irtl --top-module $(DESIGN) $(RTL_FILES) tb/models/*.sv tests/unit/ICGx1_ASAP7_75t_R.sv
 
 bench:
 	signoff run $(CONFIG) --only lock,design,bench -j $(THREADS)
@@ -53,8 +58,25 @@ ci-early: place
 # ------------------------------------------------------------------------------
 # Full sign-off and hand-off views
 # ------------------------------------------------------------------------------
-signoff: final
-	signoff run $(CONFIG)
+# Every stage to GDS, the hand-off views, the sign-off command and the
+# project's own checks on the routed design. A failing check does not stop the
+# others, and the target fails at the end if any did.
+FINAL_CHECKS := check-floorplan check-tracks-final check-vt-final fourstate scan-flush-final
+
+signoff: final handoff
+	rc=0; \
+	signoff run $(CONFIG) -j $(THREADS) || rc=1; \
+	for check in $(FINAL_CHECKS); do $(MAKE) --no-print-directory $$check || { echo "check $$check failed"; rc=1; }; done; \
+	exit $$rc
+
+check-tracks-final: $(STAGE_DIR)/6_final.odb
+	DATABASE=$(STAGE_DIR)/6_final.odb $(OPENROAD) scripts/check_track_share.tcl
+
+check-vt-final: $(STAGE_DIR)/6_final.odb
+	$(MAKE) --no-print-directory check-vt VT_DATABASE=$(STAGE_DIR)/6_final.odb
+
+scan-flush-final: $(STAGE_DIR)/6_final.odb
+	$(MAKE) --no-print-directory scan-flush SCAN_NETLIST=$(STAGE_DIR)/6_final.v SCAN_DATABASE=$(STAGE_DIR)/6_final.odb
 
 clean:
 	rm -rf $(BUILD)/$(DESIGN) $(BUILD)/bench $(BUILD)/signoff

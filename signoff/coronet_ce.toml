@@ -113,3 +113,33 @@ name      = "scan_*"
 modes     = ["func"]
 input_ns  = [0.0, 0.2]
 output_ns = [0.0, 0.2]
+
+# ==============================================================================
+# Clock-domain crossings
+# ==============================================================================
+[[crossing]]
+scheme = "reset"
+from   = ["rst_core_n", "rst_cp_n"]
+modes  = ["func"]
+reason = "asynchronous reset inputs, each into a two-stage synchronizer of its own domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_core_reset.u_sync.q", "u_cp_reset.u_sync.q"]
+reason = "each domain's synchronized reset is seen by the other domain through a two-stage synchronizer"
+
+# Synthesis merges the top bit of each Gray code with the equal top bit of its
+# binary count or pointer, so those registers are named as sources too
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_bridge.u_cpin_fifo.message_gray_q", "u_bridge.u_cpin_fifo.message_count_q",
+          "u_bridge.u_cpin_fifo.read_gray_q",
+          "u_bridge.u_cpout_fifo.message_gray_q", "u_bridge.u_cpout_fifo.message_count_q",
+          "u_bridge.u_cpout_fifo.read_gray_q", "u_bridge.u_cpout_fifo.returned_address_q"]
+reason = "Gray-coded whole-message count and returned-word pointer of each crossing FIFO"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_bridge.u_cpin_fifo.word_q", "u_bridge.u_cpin_fifo.last_q",
+          "u_bridge.u_cpout_fifo.word_q", "u_bridge.u_cpout_fifo.last_q"]
+reason = "FIFO words, read only inside messages that the synchronized message count shows as whole"

@@ -1,0 +1,55 @@
+# ----------------------------------------------------------------------------
+# checks.mk  Project checks of targets that sign-off does not measure
+# ----------------------------------------------------------------------------
+
+CHECK_STAGE       ?= $(STAGE_DIR)
+CHECK_BUILD       ?= build/checks
+CHECK_OPENROAD    := openroad -exit -no_init -threads 4
+
+VT_DATABASE       ?= $(CHECK_STAGE)/3_place.odb
+SCAN_DATABASE     ?= $(CHECK_STAGE)/3_place.odb
+SCAN_NETLIST      ?=
+CHAIN_REPORT      ?= $(CHECK_STAGE)/2_3_scan_chains.rpt
+FOURSTATE_RTL     ?= rtl
+FOURSTATE_NETLIST ?=
+
+.PHONY: check-vt fourstate scan-flush checks checks-bad
+
+checks: check-vt fourstate scan-flush
+
+# ============================================================================
+# Checks
+# ============================================================================
+
+check-vt: $(VT_DATABASE)
+	DATABASE=$(VT_DATABASE) $(CHECK_OPENROAD) scripts/check_vt_share.tcl
+
+fourstate: $(FOURSTATE_NETLIST)
+	RTL_DIR=$(FOURSTATE_RTL) NETLIST=$(FOURSTATE_NETLIST) scripts/fourstate.sh $(CHECK_BUILD)/fourstate
+
+scan-flush: $(if $(SCAN_NETLIST),$(SCAN_NETLIST),$(SCAN_DATABASE)) $(CHAIN_REPORT)
+	NETLIST=$(SCAN_NETLIST) DATABASE=$(SCAN_DATABASE) CHAIN_REPORT=$(CHAIN_REPORT) \
+	    scripts/scan_flush.sh $(CHECK_BUILD)/scan_flush
+
+# ============================================================================
+# Bad inputs
+# ============================================================================
+
+# Each check must fail on its own bad input, with the failure it exists for
+CASES := $(CHECK_BUILD)/cases
+
+define expect_failure
+	@if $(2) > $(CASES)/$(1).log 2>&1; then cat $(CASES)/$(1).log; echo "FAIL: $(1) passed its bad input"; exit 1; fi
+	@cat $(CASES)/$(1).log
+	@grep -q -E '$(3)' $(CASES)/$(1).log || { echo "FAIL: $(1) failed for another reason"; exit 1; }
+endef
+
+checks-bad: $(VT_DATABASE) $(SCAN_DATABASE) $(CHAIN_REPORT)
+	@mkdir -p $(CASES)
+	SOURCE=$(VT_DATABASE) TARGET=$(CASES)/vt_slvt_heavy.odb $(CHECK_OPENROAD) tests/cases/vt_slvt_heavy.tcl
+	$(call expect_failure,check_vt,DATABASE=$(CASES)/vt_slvt_heavy.odb $(CHECK_OPENROAD) scripts/check_vt_share.tcl,^FAIL: SLVT is)
+	tests/cases/fourstate_unreset_flop.sh $(CASES)/unreset_rtl
+	$(call expect_failure,fourstate,RTL_DIR=$(CASES)/unreset_rtl scripts/fourstate.sh $(CASES)/fourstate,^FAIL: .* is x)
+	SOURCE=$(SCAN_DATABASE) TARGET=$(CASES)/scan_swapped.v $(CHECK_OPENROAD) tests/cases/scan_swapped_links.tcl
+	$(call expect_failure,scan_flush,NETLIST=$(CASES)/scan_swapped.v CHAIN_REPORT=$(CHAIN_REPORT) scripts/scan_flush.sh $(CASES)/scan_flush,chains do not flush as reported)
+	@echo "checks-bad: 3 checks failed on their bad inputs"
