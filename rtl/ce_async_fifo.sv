@@ -32,7 +32,7 @@ module ce_async_fifo #(
 
   logic [ADDRESS:0]   read_address_q;
   logic [ADDRESS:0]   start_address_q;
-  logic [ADDRESS:0]   returned_address_q;
+  logic [ADDRESS:0]   returned_address;
   logic [ADDRESS:0]   read_gray_q;
   logic [ADDRESS:0]   messages_read_q;
   logic [ADDRESS:0]   messages_released_q;
@@ -73,7 +73,7 @@ module ce_async_fifo #(
   // seen in reset as well.
   logic [ADDRESS:0]             write_address_q;
   logic [ADDRESS:0]             commit_address_q;
-  logic [ADDRESS:0]             message_count_q;
+  logic [ADDRESS:0]             message_count;
   logic [ADDRESS:0]             message_gray_q;
   logic [ADDRESS:0]             read_gray_seen;
   logic [ADDRESS:0]             read_address_seen;
@@ -85,11 +85,14 @@ module ce_async_fifo #(
   assign write_clear  = write_rst && write_other_in_reset;
   assign write_enable = push && !write_rst;
 
+  // Only the Gray code is stored. A binary copy beside it would share its top
+  // bit, and synthesis would merge the two into one source of the crossing.
+  assign message_count = from_gray(message_gray_q);
+
   always_ff @(posedge write_clk) begin
     if (write_clear) begin
       write_address_q  <= '0;
       commit_address_q <= '0;
-      message_count_q  <= '0;
       message_gray_q   <= '0;
     end else if (write_rst) begin
       write_address_q <= commit_address_q;
@@ -97,8 +100,7 @@ module ce_async_fifo #(
       write_address_q <= write_address_q + 1'b1;
       if (push_last) begin
         commit_address_q <= write_address_q + 1'b1;
-        message_count_q  <= message_count_q + 1'b1;
-        message_gray_q   <= to_gray(message_count_q + 1'b1);
+        message_gray_q   <= to_gray(message_count + 1'b1);
       end
     end
   end
@@ -199,13 +201,13 @@ module ce_async_fifo #(
 
   // Released words go back to the writer one per cycle, so the pointer that
   // crosses changes one bit of its Gray code at a time
+  assign returned_address = from_gray(read_gray_q);
+
   always_ff @(posedge read_clk) begin
     if (read_clear) begin
-      returned_address_q <= '0;
-      read_gray_q        <= '0;
-    end else if (returned_address_q != start_address_q) begin
-      returned_address_q <= returned_address_q + 1'b1;
-      read_gray_q        <= to_gray(returned_address_q + 1'b1);
+      read_gray_q <= '0;
+    end else if (returned_address != start_address_q) begin
+      read_gray_q <= to_gray(returned_address + 1'b1);
     end
   end
 

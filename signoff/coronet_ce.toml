@@ -128,14 +128,10 @@ scheme = "synchroniser"
 from   = ["u_core_reset.u_sync.q", "u_cp_reset.u_sync.q"]
 reason = "each domain's synchronized reset is seen by the other domain through a two-stage synchronizer"
 
-# Synthesis merges the top bit of each Gray code with the equal top bit of its
-# binary count or pointer, so those registers are named as sources too
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_bridge.u_cpin_fifo.message_gray_q", "u_bridge.u_cpin_fifo.message_count_q",
-          "u_bridge.u_cpin_fifo.read_gray_q",
-          "u_bridge.u_cpout_fifo.message_gray_q", "u_bridge.u_cpout_fifo.message_count_q",
-          "u_bridge.u_cpout_fifo.read_gray_q", "u_bridge.u_cpout_fifo.returned_address_q"]
+from   = ["u_bridge.u_cpin_fifo.message_gray_q", "u_bridge.u_cpin_fifo.read_gray_q",
+          "u_bridge.u_cpout_fifo.message_gray_q", "u_bridge.u_cpout_fifo.read_gray_q"]
 reason = "Gray-coded whole-message count and returned-word pointer of each crossing FIFO"
 
 [[crossing]]
