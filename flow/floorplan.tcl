@@ -18,10 +18,6 @@ proc um {value} {
     return [expr {double($value) / $::dbu}]
 }
 
-proc snap {value grid} {
-    return [expr {round($value / $grid) * $grid}]
-}
-
 # ============================================================================
 # Outline
 # ============================================================================
@@ -255,10 +251,11 @@ proc spread_pins {names layer edge low high} {
     foreach name $names {
         set along [expr {$low + ($index + 0.5) * $step}]
         set along [expr {$origin + round(($along - $origin) / $pitch) * $pitch}]
+        set inset [expr {$length / 2}]
         switch $edge {
-            north { set location [list $along $::die_uy]; set size [list $width $length] }
-            south { set location [list $along 0];         set size [list $width $length] }
-            west  { set location [list 0 $along];         set size [list $length $width] }
+            north { set location [list $along [expr {$::die_uy - $inset}]]; set size [list $width $length] }
+            south { set location [list $along $inset];                      set size [list $width $length] }
+            west  { set location [list $inset $along];                      set size [list $length $width] }
         }
         place_pin -pin_name $name -layer $layer -location $location -pin_size $size -force_to_die_boundary
         incr index

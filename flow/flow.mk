@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------------
-# flow.mk  Platform, synthesis and layout stages through placement
+# flow.mk  Platform, synthesis, layout stages and hand-off views
 # ----------------------------------------------------------------------------
 
 FLOW_HOME    ?= /opt/orfs/flow
@@ -25,7 +25,8 @@ STAGE_ENV := PLATFORM_DIR=$(PLATFORM_DIR) BUILD_DIR=$(STAGE_DIR) SDC_FILE=$(SDC)
              FLOW_THREADS=$(FLOW_THREADS) FLOW_SETTINGS_EXTRA=$(FLOW_SETTINGS_EXTRA)
 OPENROAD  := openroad -exit -no_init -threads $(FLOW_THREADS)
 
-.PHONY: platform synth floorplan pdn scan place check-floorplan check-tracks FORCE
+.PHONY: platform synth floorplan pdn scan place cts grt route final handoff \
+        check-floorplan check-tracks check-macro-access FORCE
 
 platform:  build/platform/asap7/lef/asap7_tech_1x_201209.lef
 synth:     $(STAGE_DIR)/1_synth.v
@@ -33,6 +34,11 @@ floorplan: $(STAGE_DIR)/2_1_floorplan.odb
 pdn:       $(STAGE_DIR)/2_2_pdn.odb
 scan:      $(STAGE_DIR)/2_3_scan.odb
 place:     $(STAGE_DIR)/3_place.odb
+cts:       $(STAGE_DIR)/4_cts.odb
+grt:       $(STAGE_DIR)/5_1_grt.odb
+route:     $(STAGE_DIR)/5_2_route.odb
+final:     $(STAGE_DIR)/6_final.gds
+handoff:   $(STAGE_DIR)/handoff/coronet_ce.lef
 
 # ============================================================================
 # Input stamps
@@ -50,11 +56,17 @@ endef
 KIT := $(FLOW_HOME)/platforms/asap7
 $(eval $(call stamp,build/platform/inputs.sha256,scripts/make_platform.tcl $(KIT)/lef/asap7_tech_1x_201209.lef \
     $(KIT)/openRoad/make_tracks.tcl $(KIT)/setRC.tcl $(KIT)/KLayout/asap7.lyt $(KIT)/KLayout/asap7.lyp))
-$(eval $(call stamp,$(STAGE_DIR)/stamps/synth.sha256,$(RTL_SOURCES) $(SDC) flow/config.mk build/platform/inputs.sha256))
+# The netlist does not depend on the SDC, since config.mk gives ABC its period
+$(eval $(call stamp,$(STAGE_DIR)/stamps/synth.sha256,$(RTL_SOURCES) flow/config.mk build/platform/inputs.sha256))
 $(eval $(call stamp,$(STAGE_DIR)/stamps/floorplan.sha256,$(STAGE_DIR)/1_synth.v $(SDC) flow/floorplan.tcl $(STAGE_COMMON) build/platform/inputs.sha256))
 $(eval $(call stamp,$(STAGE_DIR)/stamps/pdn.sha256,$(STAGE_DIR)/2_1_floorplan.odb flow/pdn.tcl $(STAGE_COMMON)))
 $(eval $(call stamp,$(STAGE_DIR)/stamps/scan.sha256,$(STAGE_DIR)/2_2_pdn.odb $(SDC) flow/scan.tcl $(STAGE_COMMON)))
 $(eval $(call stamp,$(STAGE_DIR)/stamps/place.sha256,$(STAGE_DIR)/2_3_scan.odb $(SDC) flow/place.tcl $(STAGE_COMMON)))
+$(eval $(call stamp,$(STAGE_DIR)/stamps/cts.sha256,$(STAGE_DIR)/3_place.odb $(SDC) flow/cts.tcl $(STAGE_COMMON)))
+$(eval $(call stamp,$(STAGE_DIR)/stamps/grt.sha256,$(STAGE_DIR)/4_cts.odb $(SDC) flow/global_route.tcl $(STAGE_COMMON)))
+$(eval $(call stamp,$(STAGE_DIR)/stamps/route.sha256,$(STAGE_DIR)/5_1_grt.odb $(SDC) flow/detail_route.tcl $(STAGE_COMMON)))
+$(eval $(call stamp,$(STAGE_DIR)/stamps/final.sha256,$(STAGE_DIR)/5_2_route.odb $(SDC) flow/final.tcl $(STAGE_COMMON)))
+$(eval $(call stamp,$(STAGE_DIR)/stamps/handoff.sha256,$(STAGE_DIR)/6_final.odb $(STAGE_DIR)/6_final.gds $(SDC) flow/views.tcl $(STAGE_COMMON)))
 
 # ============================================================================
 # Stages
@@ -88,6 +100,35 @@ $(STAGE_DIR)/2_3_scan.odb: $(STAGE_DIR)/stamps/scan.sha256 | $(STAGE_DIR)/logs
 $(STAGE_DIR)/3_place.odb: $(STAGE_DIR)/stamps/place.sha256 | $(STAGE_DIR)/logs
 	time $(STAGE_ENV) $(OPENROAD) flow/place.tcl 2>&1 | tee $(STAGE_DIR)/logs/3_place.log
 
+$(STAGE_DIR)/4_cts.odb: $(STAGE_DIR)/stamps/cts.sha256 | $(STAGE_DIR)/logs
+	time $(STAGE_ENV) $(OPENROAD) flow/cts.tcl 2>&1 | tee $(STAGE_DIR)/logs/4_cts.log
+
+$(STAGE_DIR)/5_1_grt.odb: $(STAGE_DIR)/stamps/grt.sha256 | $(STAGE_DIR)/logs
+	time $(STAGE_ENV) $(OPENROAD) flow/global_route.tcl 2>&1 | tee $(STAGE_DIR)/logs/5_1_grt.log
+
+$(STAGE_DIR)/5_2_route.odb: $(STAGE_DIR)/stamps/route.sha256 | $(STAGE_DIR)/logs
+	time $(STAGE_ENV) $(OPENROAD) flow/detail_route.tcl 2>&1 | tee $(STAGE_DIR)/logs/5_2_route.log
+
+$(STAGE_DIR)/6_final.odb: $(STAGE_DIR)/stamps/final.sha256 | $(STAGE_DIR)/logs
+	time $(STAGE_ENV) $(OPENROAD) flow/final.tcl 2>&1 | tee $(STAGE_DIR)/logs/6_final.log
+
+# The macros have no layout and stay empty cells in the GDS
+GDS_FILES := $(foreach flavour,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(flavour)_220121a.gds)
+
+$(STAGE_DIR)/6_final.gds: $(STAGE_DIR)/6_final.odb
+	GDS_ALLOW_EMPTY='fakeram.*' time klayout -zz -rd design_name=coronet_ce \
+	    -rd in_def=$(STAGE_DIR)/6_final.def -rd in_files="$(GDS_FILES)" -rd seal_file= \
+	    -rd tech_file=$(STAGE_DIR)/6_final.lyt -rd layer_map= -rd out_file=$@ \
+	    -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(STAGE_DIR)/logs/6_gds.log
+
+# One session for each corner, so that no view takes another corner's delays
+$(STAGE_DIR)/handoff/coronet_ce.lef: $(STAGE_DIR)/stamps/handoff.sha256 | $(STAGE_DIR)/logs
+	mkdir -p $(STAGE_DIR)/handoff
+	for corner in SS TT FF; do \
+	    VIEW_CORNER=$$corner $(STAGE_ENV) $(OPENROAD) flow/views.tcl 2>&1 | tee $(STAGE_DIR)/logs/7_views_$$corner.log; \
+	done
+	cp $(addprefix $(STAGE_DIR)/6_final.,gds v spef sdc) $(STAGE_DIR)/handoff/
+
 # ============================================================================
 # Project checks
 # ============================================================================
@@ -98,3 +139,6 @@ check-floorplan: $(STAGE_DIR)/3_place.odb
 
 check-tracks: $(STAGE_DIR)/3_place.odb
 	DATABASE=$(STAGE_DIR)/3_place.odb $(OPENROAD) scripts/check_track_share.tcl
+
+check-macro-access: $(STAGE_DIR)/3_place.odb
+	DATABASE=$(STAGE_DIR)/3_place.odb $(OPENROAD) scripts/check_macro_access.tcl

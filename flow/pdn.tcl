@@ -83,6 +83,16 @@ proc via_cuts {wire layer_name} {
 }
 
 # Every SRAM supply pin has a grid via on it
+set supply_cuts {}
+foreach net {VDD VSS} {
+    foreach swire [[$block findNet $net] getSWires] {
+        foreach wire [$swire getWires] {
+            if {[$wire isVia]} {
+                dict lappend supply_cuts $net {*}[via_cuts $wire V4]
+            }
+        }
+    }
+}
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} {
         continue
@@ -93,17 +103,10 @@ foreach inst [$block getInsts] {
         }
         set pin_box [$iterm getBBox]
         set joined 0
-        foreach swire [[$iterm getNet] getSWires] {
-            foreach wire [$swire getWires] {
-                if {![$wire isVia]} {
-                    continue
-                }
-                foreach cut [via_cuts $wire V4] {
-                    lassign $cut x0 y0 x1 y1
-                    if {$x0 >= [$pin_box xMin] && $x1 <= [$pin_box xMax] && $y0 >= [$pin_box yMin] && $y1 <= [$pin_box yMax]} {
-                        incr joined
-                    }
-                }
+        foreach cut [dict get $supply_cuts [[$iterm getNet] getName]] {
+            lassign $cut x0 y0 x1 y1
+            if {$x0 >= [$pin_box xMin] && $x1 <= [$pin_box xMax] && $y0 >= [$pin_box yMin] && $y1 <= [$pin_box yMax]} {
+                incr joined
             }
         }
         if {$joined == 0} {
@@ -117,7 +120,6 @@ foreach inst [$block getInsts] {
 proc cut_spacing_faults {layer_name spacing} {
     set dbu  [$::block getDbUnitsPerMicron]
     set rule [expr {round($spacing * $dbu)}]
-    set bin  [expr {10 * $rule}]
     set cuts {}
     foreach net {VDD VSS} {
         foreach swire [[$::block findNet $net] getSWires] {
@@ -129,6 +131,13 @@ proc cut_spacing_faults {layer_name spacing} {
             }
         }
     }
+    # Bins as wide as the largest cut plus the rule, so close pairs are neighbours
+    set size 0
+    foreach cut $cuts {
+        lassign $cut x0 y0 x1 y1
+        set size [expr {max($size, $x1 - $x0, $y1 - $y0)}]
+    }
+    set bin [expr {$size + $rule}]
     set bins {}
     set index 0
     foreach cut $cuts {

@@ -19,8 +19,10 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 set_global_routing_layer_adjustment M2-M7 0.25
 
 # Routability mode is left off: a global route of the placed design showed
-# no overflow on any layer, and its iterations took most of the stage
-global_placement -timing_driven -density $place_density
+# no overflow on any layer. One timing update, late in the spreading, gave
+# better slack than two and saves about two minutes.
+global_placement -timing_driven -density $place_density \
+    -timing_driven_net_reweight_overflow $timing_reweight_overflow
 
 # ============================================================================
 # Repair

@@ -105,5 +105,44 @@ set sync_pattern     *sync*
 # Placement
 # ============================================================================
 
-set place_density    0.62
-set detail_max_displacement {40 20}
+set place_density            0.62
+set timing_reweight_overflow {30}
+set detail_max_displacement  {40 20}
+
+# ============================================================================
+# Corners and cell use
+# ============================================================================
+
+# Hold is repaired and reported at both corners from the clock tree on
+set corners        {SS FF}
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
+
+# ============================================================================
+# Clock tree
+# ============================================================================
+
+set clock_wire_layer      M5
+set trunk_buffer          BUFx12_ASAP7_75t_L
+set trunk_spacing         60.0
+set clock_buffers         {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set clock_root_buffer     BUFx12_ASAP7_75t_L
+set sink_cluster_size     20
+set sink_cluster_diameter 40
+
+# Delay ahead of each clock gate, in steps of one buffer (ps at SS)
+set gate_delay_buffer     BUFx2_ASAP7_75t_L
+set gate_delay_step       15.0
+set gate_delay_rounds     12
+
+# Margins of timing repair, in ps
+set setup_margin 0
+set hold_margin  15
+
+# ============================================================================
+# Routing
+# ============================================================================
+
+set signal_layers    M2-M7
+set clock_layers     M4-M7
+set layer_adjustment 0.25
+set fill_masters     {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}

@@ -6,9 +6,14 @@ include = "signoff/coronet_ce.limits.toml"
 design  = "design.json"
 patience = 4
 
+# The stage judged: 6_final, or an earlier database while routing is open
+# (signoff run ... -D stage=5_1_grt)
+[vars]
+stage = "6_final"
+
 [files]
 synth = "build/coronet_ce/1_synth.v"
-odb   = "build/coronet_ce/6_final.odb"
+odb   = "build/coronet_ce/$stage.odb"
 gds   = "build/coronet_ce/6_final.gds"
 
 # ==============================================================================
