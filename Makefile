@@ -48,7 +48,7 @@ ci: ci-function ci-flow ci-early
 	@echo "ci: 3 passed, 0 failed"
 
 ci-function:
-	signoff run $(CONFIG) --only lock,design,bench,mutants -j $(THREADS)
+	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants -j $(THREADS)
 
 ci-flow: place check-floorplan check-tracks
 

@@ -304,7 +304,7 @@ for {set round 1} {$round <= $gate_delay_rounds} {incr round} {
             lassign [$gate getLocation] x y
             $buffer setLocation $x $y
             $buffer setPlacementStatus PLACED
-            set net [odb::dbNet_create $block clk_core_gate_delay_${round}_[$gate getId]]
+            set net [odb::dbNet_create $block clk_core_gate_delay_net_${round}_[$gate getId]]
             $net setSigType CLOCK
             $clock_pin disconnect
             [$buffer findITerm A] connect $feed

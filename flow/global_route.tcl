@@ -42,6 +42,10 @@ route_or_stop design -end_incremental
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $setup_margin -verbose
 repair_timing -hold -setup_margin $setup_margin -hold_margin $hold_margin -verbose
+
+# Timing repair leaves some slew faults on wide nets (run 6: 45 pins up to
+# 17 ps over the limit on a net of 107 loads), so the design is repaired again
+repair_design
 global_route -start_incremental
 detailed_placement -max_displacement $detail_max_displacement
 route_or_stop timing -end_incremental
