@@ -109,7 +109,7 @@ for {set stage 1} {$stage <= $stages} {incr stage} {
     $inst setLocation [expr {$x - $width / 2}] [expr {$trunk_y - $height / 2}]
     $inst setPlacementStatus PLACED
     [$inst findITerm $input] connect $driven
-    set driven [odb::dbNet_create $block clk_core_trunk_$stage]
+    set driven [odb::dbNet_create $block clk_core_trunk_net_$stage]
     $driven setSigType CLOCK
     [$inst findITerm $output] connect $driven
     puts [format "trunk buffer %d at x %.1f um" $stage [expr {double($x) / $dbu}]]
