@@ -12,8 +12,9 @@ Design review
 The architecture was reviewed before design work by reviewers who had only the
 requirements and the architecture plan. They worked concrete cases through it,
 recomputed its budgets and reported the faults that they could show. These are
-R1 to R11. Cases C1 to C4 were found later by reading the design, and each was
-checked as its row notes. Runs are named by their testbench names (+test=...),
+R1 to R11. Cases C1 to C4 were found later by reading the design, C5 by the
+protocol model and C6 by the first routing run, and each was checked as its row
+notes. Runs are named by their testbench names (+test=...),
 and the other covers are runs of the flow. A status of "passes" means that
 every named run passes on the RTL, "partly" that a named run or check is still
 open, and "planned" that the covering run has not been made. Table 1 lists
@@ -67,12 +68,12 @@ every case.
        so every UPDATE made the others stale, with 2%              and group i, and each UPDATE names a hot       ratio)
        hits and 0.24 requests per cycle.                           destination.
 
-   R10 A clock trunk buffered from the west edge puts     medium   clk_core is carried unloaded to the midpoint   clock tree report,       planned
+   R10 A clock trunk buffered from the west edge puts     medium   clk_core is carried unloaded to the midpoint   clock tree report,       partly
        about 190 ps between the ends of the strip, so              and fanned out by a balanced tree. No clock    placed timing
        request and descriptor registers differ by about            gate drives a port register.
        95 ps against a 56 ps window.
 
-   R11 The kit's SRAM model ORs a write into the old      low      The project's own model, in which a write      four-state reset run     planned
+   R11 The kit's SRAM model ORs a write into the old      low      The project's own model, in which a write      four-state reset run     passes
        word, so the sweep's zero writes clear nothing and          replaces the word, is used by every
        simulations start from unknown tags.                        simulation.
 
@@ -93,4 +94,16 @@ every case.
    C4  A route update applied during the sweep after a    medium   No update-engine operation or configuration    core_reset (UPDATE in    passes
        core reset is partly erased when the sweep reaches          message starts before the sweep ends.          the first cycle after
        its set or group.                                                                                          release)
+
+   C5  The core takes a CFG_READ and rst_core_n is        high     A cpin message leaves its FIFO only when it    core_reset, cp_reset     passes
+       asserted before CFG_DATA is written, or rst_cp_n            has taken effect, and a cpout message only     (CFG_READ swept by each
+       cuts CFG_DATA after its first word. The answer is           when its last word is transferred. A reset     reset), protocol model
+       lost and the fabric manager waits for ever.                 of the reading side rewinds to the message
+                                                                   start.
+
+   C6  The detailed router finds no access point for the  high     None yet. The router fails on whichever        check_macro_access       open
+       first connected signal pin of every quarter-turned          signal pin comes first in the macro's pin      (fails on the placed
+       macro (rd_out[0]), so the block cannot be routed.           order, whatever its geometry, and passes the   design)
+                                                                   same macros unturned. The strip is lower than
+                                                                   the macros, so they cannot stand unturned.
    === ================================================== ======== ============================================== ======================== =======

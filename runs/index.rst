@@ -11,42 +11,55 @@ Coronet-CE runs
 
 Every run of the flow that decided something is listed below, failed ones
 too. Timing is at SS with scan flops, clock gates, 5% derates (10% on the SRAM
-macros) and 35 ps of setup uncertainty, before the clock tree, so every slack
-rests on ideal clocks and on the SRAMs' typical-only Liberty and is an
-estimate. Global routing, detailed routing and DRC have not been run, so their
-columns read "not run". Area is the standard-cell area reported by the placer.
+macros) and 35 ps of setup uncertainty. Runs 1 to 5 end at placement and use
+ideal clocks. Run 6 adds the clock tree and global route, with global-route
+parasitics and hold at SS and FF. Every slack rests on the SRAMs' typical-only
+Liberty and is an estimate. Detailed routing has not completed in any run, so
+the DRC column reads "not run". Area is the standard-cell area reported by the
+placer.
 
 .. table:: Table 1. Runs
 
-   ==== ================= ============= ========= ========== ======= ========= ======= ========= =============================
-   Run  Source            Stage reached WNS (ps)  TNS (ps)   Hold    Overflow  DRC     Area um2  Record
-   ==== ================= ============= ========= ========== ======= ========= ======= ========= =============================
-   1    working tree      placement     -96.3     -64,684    not run not run   not run not kept  trial_placement.rst
-   2    working tree      placement     -28.8     -3,093     not run not run   not run 18,969    trial_placement.rst
-   3    afbee72 (CI)      placement     -37.1     -3,589     not run not run   not run 18,877    trial_placement.rst
-   4    4536cd9 (CI)      placement     -38.4     -7,931     not run not run   not run not kept  index.rst, section 1
-   ==== ================= ============= ========= ========== ======= ========= ======= ========= =============================
+   ==== ================= ============= ========= ========== ========= ========= ======= ========= =============================
+   Run  Source            Stage reached WNS (ps)  TNS (ps)   Hold (ps) Overflow  DRC     Area um2  Record
+   ==== ================= ============= ========= ========== ========= ========= ======= ========= =============================
+   1    working tree      placement     -96.3     -64,684    not run   not run   not run not kept  trial_placement.rst
+   2    working tree      placement     -28.8     -3,093     not run   not run   not run 18,969    trial_placement.rst
+   3    afbee72 (CI)      placement     -37.1     -3,589     not run   not run   not run 18,877    trial_placement.rst
+   4    4536cd9 (CI)      placement     -38.4     -7,931     not run   not run   not run not kept  index.rst, section 1
+   5    working tree      placement     +4.1      0          not run   not run   not run not kept  index.rst, section 1
+   6    6bb0fee tree      global route  +0.8      0          +15.0 FF  0         not run 18,438    first_pass.rst
+   7    d760ad7 (clone)   global route  +0.7      0          +14.6 FF  0         not run 18,341    signoff_run7.rst
+   ==== ================= ============= ========= ========== ========= ========= ======= ========= =============================
 
-The clk_cp group met in both runs (+696 ps). The bounded crossing paths
-(set_max_delay) met with +298 ps in run 2. On run 2's database the grid takes
-7.50% of the M6 tracks and 15.04% of the M7 tracks (``make check-tracks``), and
-``make check-floorplan`` passes: macro orientations and rows, pin sides, keep-outs,
-and 16 chains (15 of 770 or 771 flops on clk_core, one of 655 on clk_cp).
+The clk_cp group met in every run (+537 ps or more). On run 2's database the
+grid takes 7.50% of the M6 tracks and 15.04% of the M7 tracks
+(``make check-tracks``), and ``make check-floorplan`` passes: macro orientations
+and rows, pin sides, keep-outs, and 16 chains.
 
 Run 3 is the CI script (``.ci/run``) on a clean clone of commit afbee72 with
 an empty home folder. It took about 30 minutes in all: the function checks
 7.5 minutes (mutants 377 s), synthesis 4.2, floorplan, grid and scan 3.3,
-placement 11.7, and the early check about 1.5. Its placed design holds 69,921
-cells without taps (57,033 logic cells, 12,257 flops, 8 macros) and 2,623
-taps. The grid takes 7.97% of the M6 tracks and 15.08% of the M7 tracks, and
-the floorplan check and ``signoff run --early`` pass.
+placement 11.7, and the early check about 1.5. Run 4 is the same script on
+commit 4536cd9 and passed again, with the replacement-state update leading
+(-38.4 ps over 482 endpoints).
 
-Run 4 is the same CI script on a clean clone of commit 4536cd9, whose RTL
-loads each replicated address register on its own chip enable, run without
-FLOW_HOME in the environment. It passed again. The replacement-state path
-still leads (-38.4 ps), and the total slack doubled to -7.9 ns over 482
-endpoints, so the enables cost timing on the address fan-out; this is the
-next path to read.
+Run 5 placed the RTL with P = 16 and the replacement-state touch registered
+one stage later (build/p16, working tree before commit a5fcf74). The S4 path
+of run 4 is gone, and the worst clk_core path is a port path (desc_ready into
+the descriptor FIFO) at +4.1 ps. The placed design holds 59,692 cells without
+taps, 10,943 of them flops, and 2,439 taps. ``signoff run --early`` passed on it
+(sdc, constrained, exceptions and taps; 46,186 timed endpoints).
+
+Run 6 is the first pass through the clock tree and global route and is
+recorded in first_pass.rst. Its detailed route stopped in the router's pin
+access on the turned macros (review case C6), so no routed database or GDS
+exists yet.
+
+Run 7 is ``make grt`` on a clean clone of commit d760ad7 (placement made at
+343139a from the same inputs, clock tree and global route redone at d760ad7)
+and the whole sign-off command on its global-route database. It is recorded in
+signoff_run7.rst.
 
 2 Pending-table depth
 =====================
@@ -54,59 +67,76 @@ next path to read.
 The workload run was repeated at other depths by
 ``scripts/workload_at_depth.sh`` (a copy of the RTL with the depth changed,
 since the testbench may not override parameters). Table 2 gives the results.
+The first three rows were measured with the testbench of commit 546f6ed, whose
+busy check was sized for 32 entries. The last row is the testbench of commit
+b6aa619 at the chosen depth, through ``signoff run --only bench``.
 
 .. table:: Table 2. Workload throughput against pending-table depth
 
    ===== ================= ============ ==============================================
    P     req_per_cycle     Hit ratio    Testbench verdict
    ===== ================= ============ ==============================================
-   16    0.8678            0.900        fail: 8 busy rejects, which the bench only
-                                        allows beyond 32 outstanding opens
+   16    0.8678            0.900        fail: 8 busy rejects, which that bench only
+                                        allowed beyond 32 outstanding opens
    24    0.8664            0.900        pass
-   32    0.8664            0.900        pass (the design as built)
+   32    0.8664            0.900        pass
+   16    0.8651            0.901        pass (the design as built, 4 busy rejects
+                                        in the window)
    ===== ================= ============ ==============================================
 
-All three depths meet 0.75 with margin, so the range that meets the target is
-16 to 32 at this workload. The review's slot model had predicted 0.72 at a
-depth of 16. In the measured run the fabric manager's answers free the entries
-faster than that model assumed.
+All three depths meet 0.75 with margin. The review's slot model had predicted
+0.72 at a depth of 16. In the measured run the fabric manager's answers free
+the entries faster than that model assumed.
 
 3 Cell count
 ============
 
-Synthesis (run 2's netlist) gave 70,782 cells, of which 12,119 are flops. The
-placed design holds 70,269 cells without taps (58,053 logic cells, 12,208
-flops and 8 macros) and 2,639 taps, against the planned 48,000. The pending
-table is about a third of the logic at P = 32, and the ID allocator about a
-fifth. Because every depth from 16 up meets the throughput target, P should
-move to 16 at the next synthesis, which is the depth nearest 48,000. That
-change and a smaller ID allocator have not been made yet, so the count is
-still far above the plan and the planned size will need to be corrected.
+Table 3 gives the counts at both depths. The instance count is counted as
+sign-off counts placed cells, without taps.
+
+.. table:: Table 3. Cell counts
+
+   ===== ================= ================== ============ ======== =====================
+   P     Synthesis cells   Placed cells       Flops        Taps     Run
+   ===== ================= ================== ============ ======== =====================
+   32    69,638            68,971             12,289       2,639    placement of 546f6ed
+   16    60,530            59,692             10,943       2,439    run 5
+   16    not kept          59,805             10,943       2,439    run 6
+   16    60,834            60,073             10,929       2,439    run 7
+   ===== ================= ================== ============ ======== =====================
+
+P = 16 is the depth nearest 48,000 in the range that meets the throughput
+target, and the count is still about 11,800 above the plan. The pending table
+and the ID allocator's 512-bit bitmap with its search are the largest units.
+No logic was added or removed to move the count, so the planned size is
+corrected to the measured one: about 60,000 placed cells at P = 16. The clock
+tree, hold buffers and repair of run 7 bring the count to 69,232 cells without
+taps at global route.
 
 4 Mutants
 =========
 
-``signoff run --only mutants`` (8 cores, 437 s, on the committed RTL and
-testbench) passed its bars. Nine mutants survived and each needs a better test.
-Table 3 lists them as the command printed them.
+``signoff run --only lock,design,bench,mutants`` on the testbench of commit
+b6aa619 and the RTL of a5fcf74 (4 threads, 447 s) caught 30 of 30 mutants of
+the whole design and 19 of 20 of the control draw. 24 drawn mutants were set
+aside by the command's rule (idle RAM pins, unused reads, scan mode) and
+redrawn. One survives:
 
-.. table:: Table 3. Surviving mutants
+.. table:: Table 4. Surviving mutants
 
    ===== ======== =====================================================================================
    No.   Draw     Mutant
    ===== ======== =====================================================================================
-   4     all      ce_conn_table.sv:69 g_bank[0].row_q[38] stuck at 0
-   7     all      ce_route_cache.sv:283 s3_set_q[4] stuck at 1
-   14    all      ce_plru.sv:54 touch_high[0] inverted in the replacement-state update
-   90    control  ce_plru.sv:54 replacement-state update enable stuck at 1
-   93    control  ce_update_engine.sv:281 reset value of bump_count_q bit 0 inverted
-   96    control  ce_pending_table.sv:486 timed[21] stuck at 1 in the time-out tick
-   101   control  ce_pending_table.sv:443 reset of the pending-table state stuck off
-   106   control  ce_pending_table.sv:212 time-out tick stuck at 0
-   108   control  ce_update_engine.sv:477 malformed-message decode stuck at known
+   92    control  ce_update_engine.sv:300 reset value of bump_count_q bit 0 inverted
    ===== ======== =====================================================================================
 
-Two faults injected by hand also survive the testbench: a changed carry-in of
-the sequence-split adder, which shows only when the low half of a product is
-0xFFFF, and a miss at S4 and a stale open at S7 taking the last free pending
-entry in one cycle.
+The bump count is cleared again at the scrubber's first visit of set 0, at most
+65,536 cycles after the sweep, and reaching the cap of 16,383 bumps takes about
+98,000 cycles, so no run within the bench's time limit can see it. The nine
+survivors of the earlier run (commit 4536cd9) are each killed by the new
+tests, one mutant at a time.
+
+Two faults injected by hand also survived the earlier testbench: a changed
+carry-in of the sequence-split adder, which shows only when the low half of a
+product is 0xFFFF, and a miss at S4 and a stale open at S7 taking the last free
+pending entry in one cycle. They were not tried again on the new testbench.

@@ -144,3 +144,11 @@ scheme = "qualified"
 from   = ["u_bridge.u_cpin_fifo.word_q", "u_bridge.u_cpin_fifo.last_q",
           "u_bridge.u_cpout_fifo.word_q", "u_bridge.u_cpout_fifo.last_q"]
 reason = "FIFO words, read only inside messages that the synchronized message count shows as whole"
+
+# ==============================================================================
+# Netlist structure
+# ==============================================================================
+[[allow]]
+what   = "unread_input"
+names  = ["req_data[60]", "req_data[61]"]
+reason = "reserved bits of the request word, ignored by the design"

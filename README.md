@@ -8,55 +8,66 @@ stream from the fabric manager that fills and updates routes. The block is one
 flat level, `coronet_ce`, on ASAP7 with metal layers M1 to M7 only, at 900 MHz
 at SS, with eight SRAM macros.
 
-![Trial placement](runs/trial_placement.png)
+![Layout at global route](runs/global_route.png)
 
-The picture is the trial placement (data macros along the north edge, tag,
-generation and connection macros along the south edge, flops in orange and
-other cells in blue), drawn by `scripts/layout_boxes.tcl` and
-`scripts/layout_picture.py`.
+The picture is the design after the clock tree and global route (run 7): data
+macros along the north edge, tag, generation and connection macros along the
+south edge, flops in orange and other cells in blue. It is drawn by
+`scripts/layout_boxes.tcl` and `scripts/layout_picture.py`.
 
-**Status: not signed off.** The design is built and checked through placement.
-Clock tree, routing, GDS and the full sign-off run have not been done yet.
+**Status: not signed off.** The design is built through the clock tree and
+global route. Detailed routing stops in the router's pin access on the turned
+macros (review case C6, `runs/first_pass.rst`), so there is no routed database,
+no GDS and no hand-off view yet, and every sign-off check that needs wires
+fails. The pending-table depth is now 16, and the reset rules of the
+control-plane stream lose no CFG_READ answer.
 
 ## Targets and measured results
 
-Simulation figures are from commit `96834cf` (`make bench`); layout figures
-are from run 3 in `runs/index.rst`, the CI script on a clean clone of commit
-`afbee72`, whose RTL differs from `96834cf` only in the load enables of the
-replicated address registers. Figures that rest on the SRAMs' typical-only Liberty are
-estimates.
+Simulation and sign-off figures are from `signoff run` on a clean clone of
+commit `d760ad7` (run 7 in `runs/index.rst`, judged at the global-route
+database with `-D stage=5_1_grt`). Layout figures are from the same clone's
+flow. Figures that rest on the SRAMs' typical-only Liberty, and every slack
+before extraction, are estimates.
 
 | Target | Requirement | Measured | Status |
 |---|---|---|---|
-| Sustained workload | >= 0.75 requests per cycle | 0.8664 (FIGURE req_per_cycle, P = 32) | met in RTL simulation |
+| Sustained workload | >= 0.75 requests per cycle | 0.8651 (FIGURE req_per_cycle, P = 16) | met in RTL simulation |
 | Hit latency | <= 8 cycles | 7 (FIGURE hit_latency_cycles) | met in RTL simulation |
-| clk_core 900 MHz at SS | setup slack >= 0 | -37.1 ps WNS, -3.6 ns TNS at placement (run 3, afbee72, estimate) | open |
-| clk_cp 400 MHz at SS | setup slack >= 0 | +616 ps at placement (run 3, estimate) | open |
-| Hold at SS and FF, 8 ps | hold slack >= 0 | not run (no clock tree yet) | open |
-| Port budgets | 445 / 610 / 1200 ps | constrained, early check passes; slack after tree not run | open |
-| Instance count | about 48,000 placed | 69,921 placed cells without taps, 72,544 with taps (run 3) | open, see runs |
-| SLVT share | <= 25% of cells | not measured yet | open |
-| Outline | about 5:1, 52% start | 415.3 x 85.3 um die (4.9:1), 52% at floorplan, 55% after placement (run 3) | met at floorplan |
-| Floorplan and scan targets | pin sides, macro orientation, 16 chains | `make check-floorplan` passes on run 3 | met |
-| Grid track share | M6 <= 10%, M7 <= 20% | M6 7.97%, M7 15.08% (`make check-tracks`, run 3) | met |
-| Static IR drop | <= 3% per rail | not run | open |
-| DRC, LVS, antennas | clean | not run | open |
+| clk_core 900 MHz at SS | setup slack >= 0 | +0.7 ps at global route, TNS 0 (estimate) | open: no extraction |
+| clk_cp 400 MHz at SS | setup slack >= 0 | +456 ps at global route (estimate) | open: no extraction |
+| Hold at SS and FF, 8 ps | hold slack >= 0 | +24.1 ps SS, +14.6 ps FF at global route (estimate) | open: no extraction |
+| Port budgets and skew | 445 / 610 / 1200 ps, port registers within 5% of the mean | port registers within 26.3 ps of their mean arrival at global route (flow report) | open: sign-off clocks check needs wires |
+| Instance count | about 48,000 placed | 60,073 placed cells without taps at placement, 69,232 after the tree and repair (P = 16) | not met; planned size corrected in `runs/index.rst` |
+| SLVT share | <= 25% of cells | 5.81% of 69,232 cells (`make check-vt` on the global-route database) | met |
+| Outline | about 5:1, 52% start | 399.978 x 82.620 um die (4.84:1), 52% at floorplan, 57% after the tree | met at floorplan |
+| Floorplan and scan targets | pin sides, macro orientation, 16 chains | `make check-floorplan` passes in CI | met |
+| Grid track share | M6 <= 10%, M7 <= 20% | M6 8.22%, M7 14.95% (`scripts/check_track_share.tcl`, global route) | met |
+| Global route | no overflow | 0 on every layer | met |
+| Static IR drop | <= 3% per rail | not measured (needs the final netlist's power) | open |
+| DRC, LVS | clean | not run: no GDS | open |
+| Coverage | 90% of lines and branches | 99.8% of lines, 99.6% of branches | met |
+| Mutants | sign-off bars | 30 of 30, control 19 of 20 | met |
 
 ## Tools
 
 The project needs the machine's `signoff` command, which is the sign-off of
 this design: only its SIGNOFF PASS counts as signed off. It also uses
 OpenROAD-flow-scripts (`$FLOW_HOME`, synthesis only), OpenROAD, Yosys, OpenSTA,
-Verilator, Icarus Verilog, KLayout's Python module (`$PYTHON_EXE`) for the
-layout picture, and Debian's `rumur` for the protocol models.
+Verilator, Icarus Verilog, KLayout and its Python module (`$PYTHON_EXE`) for
+the GDS and the layout picture, and Debian's `rumur` for the protocol models.
 
 ## Use
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command of CI: `signoff run --only lock,design,bench,mutants`, the flow through placement, the floorplan and track-share checks, and `signoff run --early` on the placed database |
+| `make ci` | the test command of CI: `signoff run --only lock,design,bench,coverage,mutants`, the flow through placement, the floorplan and track-share checks, and `signoff run --early` on the placed database |
 | `make bench` | the testbench's twelve runs on the RTL through `signoff` |
-| `make place` | platform, synthesis, floorplan, grid, scan and placement into `build/coronet_ce/` |
+| `make place`, `make cts`, `make grt` | the flow into `build/coronet_ce/` through placement, clock tree or global route |
+| `make route final handoff` | detailed route, GDS and hand-off views (stops today in pin access, see above) |
+| `make signoff` | every stage to GDS, the hand-off views, `signoff run` and the project's own checks |
+| `make checks`, `make checks-bad` | SLVT share, four-state reset run and scan flush; and each of them on its bad input, which must fail |
+| `make check-macro-access` | the router's pin access on every macro pin of the placed design (fails today) |
 | `make model` | the Murphi protocol models (outside CI) |
 | `tests/unit/run.sh` | unit tests of the periphery modules |
 
@@ -68,19 +79,21 @@ redone only when the content of its inputs changes.
 - `doc/specification.rst`: the block specification, floorplan and clocking
 - `doc/interface.rst`: ports, word formats, messages, ordering and reset rules
 - `doc/design_review.rst`: review findings and the tests that cover them
+- `doc/protocol_model.rst`: the protocol models, their findings and the decisions they forced
 - `doc/integration.rst`: integration notes
 - `runs/index.rst`: the runs table and a record of each deciding run
 
 ## Open items
 
-The protocol models in `model/` pass `make model` (messages 3.9 million
-states in 67 s, pipeline 23.2 million states in 185 s; `doc/protocol_model.rst`).
-The message model shows that the reset rules as specified can lose a
-CFG_READ answer at a core reset or a CFG_DATA at a control-plane reset, and
-that a queued message can precede the cp_reset notice. The model checks the
-fixes, but the specification and the RTL do not carry them yet.
-
-The pending list (`signoff/pending`) holds what sign-off would fail today.
-Beyond it, the main open work is the clock tree, routing, GDS and a full
-sign-off run; the instance count, which is far above the planned 48,000; and
-better tests for the nine surviving mutants listed in `runs/`.
+`signoff/pending` lists every check that fails today, with its figure and
+cause. The largest is C6: OpenROAD's detailed router finds no access point for
+the first connected signal pin of any macro turned by 90 degrees, whatever the
+pin's geometry, and the macros must be turned because they are taller than the
+strip. Until that is solved there is no routed design, so extraction, timing
+sign-off, power, IR drop, DRC, LVS and the hand-off views are open, and RTL
+freeze has not been declared. The port registers' clock spread (26.3 ps from
+the mean) and the insertion (about 400 ps against the plan's 300 ps) are from
+the flow's own report and still need the sign-off clocks check. The instance
+count stays about 12,000 above the planned 48,000 at the smallest allowed
+pending-table depth. Random-start RTL runs trip internal assertions before
+reset acts (the sign-off RTL runs start from zero).
