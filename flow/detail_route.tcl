@@ -5,11 +5,11 @@
 source [file join [file dirname [info script]] load.tcl]
 
 set ::clock_tree_built 1
-read_stage_db_corners [file join $build_dir 5_1_grt.odb]
+read_stage_db_corners [file join $build_dir 5_1_grt_access.odb]
 set block [ord::get_db_block]
 
 if {![grt::have_routes]} {
-    error "5_1_grt.odb holds no global route"
+    error "5_1_grt_access.odb holds no global route"
 }
 
 # ============================================================================
@@ -18,7 +18,8 @@ if {![grt::have_routes]} {
 
 set drc_report [file join $build_dir 5_2_route_drc.rpt]
 set_routing_layers -signal M1-M7
-detailed_route -output_drc $drc_report -drc_report_iter_step 5 -verbose 1
+# Access points come from flow/macro_access.py
+detailed_route -no_pin_access -output_drc $drc_report -drc_report_iter_step 5 -verbose 1
 
 # ============================================================================
 # Checks
