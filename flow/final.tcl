@@ -13,8 +13,15 @@ set block [ord::get_db_block]
 # ============================================================================
 
 # Plain fillers only: decap cells placed after routing can break the spacing
-# to the wires above them
-filler_placement $fill_masters
+# to the wires above them. Each gap takes a filler of its neighbours' Vt
+# implant, so every flavour of each filler is offered.
+set fillers {}
+foreach master $fill_masters {
+    foreach flavour $vt_flavours {
+        lappend fillers [regsub {_(L|R|SL)$} $master _$flavour]
+    }
+}
+filler_placement [lsort -unique $fillers]
 check_placement -verbose
 
 global_connect
