@@ -5,8 +5,8 @@
 # The detailed router's own pin access finds no access point for the first
 # connected signal pin of a macro turned by 90 degrees, whatever its shape
 # (runs/first_pass.rst). The standard cells' access points are therefore
-# found by the router with the macro pins off their nets, and every macro pin
-# gets one made here: a V4 cut on the pin's M5 track, centred 1 nm inside the macro
+# found by the router with the macro pins off their nets (flow/pin_access.tcl),
+# and every macro pin gets one made here: a V4 cut on the pin's M5 track, centred 1 nm inside the macro
 # edge. detailed_route then runs with -no_pin_access.
 
 import sys
@@ -24,9 +24,10 @@ layers = block.getTech()
 macros = [inst for inst in block.getInsts() if inst.getMaster().isBlock()]
 
 # ============================================================================
-# Standard-cell access points
+# Macro signal pins
 # ============================================================================
 
+# flow/pin_access.tcl has found the standard cells' access points
 taken_off = []
 for inst in macros:
     for iterm in inst.getITerms():
@@ -34,12 +35,6 @@ for inst in macros:
         if net is None or net.getSigType() in ("POWER", "GROUND"):
             continue
         taken_off.append((iterm, net))
-        iterm.disconnect()
-
-design.evalTclString("pin_access")
-
-for iterm, net in taken_off:
-    iterm.connect(net)
 
 # ============================================================================
 # Macro access points
