@@ -101,9 +101,11 @@ every case.
        lost and the fabric manager waits for ever.                 of the reading side rewinds to the message
                                                                    start.
 
-   C6  The detailed router finds no access point for the  high     None yet. The router fails on whichever        check_macro_access       open
-       first connected signal pin of every quarter-turned          signal pin comes first in the macro's pin      (fails on the placed
-       macro (rd_out[0]), so the block cannot be routed.           order, whatever its geometry, and passes the   design)
-                                                                   same macros unturned. The strip is lower than
-                                                                   the macros, so they cannot stand unturned.
+   C6  The detailed router finds no access point for     high     The router finds the standard cells' access    check_macro_access       partly
+       any signal pin of a quarter-turned macro, since             points with the macro pins set aside, and      (fails as it should on
+       M4 is one-direction only and the kit's VIA45                every macro pin gets a stored access point     the router's own pin
+       reaches outside the macro, so the block cannot              through a V4 via with its M4 pad across the    access); detailed route
+       be routed. The strip is lower than the macros, so           pin. detailed_route runs with -no_pin_access.  of the committed design
+       they cannot stand unturned.                                                                                (open); DRC (open)
+
    === ================================================== ======== ============================================== ======================== =======

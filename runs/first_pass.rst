@@ -99,13 +99,38 @@ cause, and none of them is part of the flow.
    rd_out[0] disconnected, or its net made special            rd_out[1]
    ========================================================== ==========================
 
-The pin without an access point is always the first connected signal pin in
-the order of the macro's view, whatever its place, and the macros pass when they
-are not turned. The fault therefore lies in the router's handling of turned
-macros and not in the pins' geometry. The macros are 84 um tall and the strip
-about 83 um, so they cannot stand unturned. No change to the design or to the
-kit's views is justified by it, and detailed routing, the GDS and the layout
-checks of sign-off remain open. The finding stands in the review table as C6.
+The pin named is always the first connected signal pin in the order of the
+macro's view, whatever its place, and the macros pass when they are not turned.
+Further runs with a single pin left connected (addr_in[7], wd_in[60] or
+rd_out[100]) failed on that pin in turn, so in fact no pin of a turned macro
+has an access point, and the router stops at the first pin that it checks in
+each macro class. The router's rules explain it, as read in its source and the
+kit's technology view: M4 is RECTONLY and RIGHTWAYONGRIDONLY, so no wire can
+leave a turned macro's edge on M4, and a via is accepted only when its pads lie
+inside the macro outline, which the kit's VIA45 misses by 11 nm on M5. In the
+unturned orientation the access point lies outside the macro and the via's M4
+pad and the pin form one straight M4 shape. The macros are 84 um tall and the
+strip about 83 um, so they cannot stand unturned.
+
+The fix leaves the kit's views and the design as they are. flow/pin_access.tcl
+lets the router find the standard cells' access points with the macro signal
+pins off their nets and puts the pins back. flow/macro_access.py then gives
+every macro signal pin an access point of its own: a V4 cut on the pin's M5
+track, centred 1 nm inside the macro edge, through a design-level via whose M4
+pad runs across the layer, so that pin and pad form one 24 nm wide shape.
+detailed_route runs with -no_pin_access and uses the stored points. On the
+macros alone, 748 access points served 1,688 pins, and the 96 routable nets
+routed with no marker after the second iteration. On the design of run 6, pin
+access of the standard cells left no pin without an access point (7 min 13 s
+on 6 threads), and the detailed route started with 28,596 markers after its
+first iteration and 9,253 at 90% of the second, when it was stopped to give its
+cores to the route of the committed design.
+
+Two points of that fix are not yet checked by the kit's deck. The pin and the
+pad together cover 1,104 nm2 of M4, below the layer's minimum area of
+2,000 nm2, and the pad is a wrong-way M4 shape. The router flagged neither.
+The access points are also not recomputed by the router, so both steps must
+run again after any change of cells.
 
 4 Not done
 ==========

@@ -16,11 +16,12 @@ south edge, flops in orange and other cells in blue. It is drawn by
 `scripts/layout_boxes.tcl` and `scripts/layout_picture.py`.
 
 **Status: not signed off.** The design is built through the clock tree and
-global route. Detailed routing stops in the router's pin access on the turned
-macros (review case C6, `runs/first_pass.rst`), so there is no routed database,
-no GDS and no hand-off view yet, and every sign-off check that needs wires
-fails. The pending-table depth is now 16, and the reset rules of the
-control-plane stream lose no CFG_READ answer.
+global route, and the whole sign-off command has run on the global-route
+database (run 7). The router's own pin access finds no access point on the
+turned macros (review case C6, `runs/first_pass.rst`); the flow now gives those
+pins stored access points and routes with `-no_pin_access`, and the first
+detailed route of the committed design is recorded in `runs/index.rst`. There
+is no signed-off GDS and no hand-off view yet.
 
 ## Targets and measured results
 
@@ -64,10 +65,10 @@ the GDS and the layout picture, and Debian's `rumur` for the protocol models.
 | `make ci` | the test command of CI: `signoff run --only lock,design,bench,coverage,mutants`, the flow through placement, the floorplan and track-share checks, and `signoff run --early` on the placed database |
 | `make bench` | the testbench's twelve runs on the RTL through `signoff` |
 | `make place`, `make cts`, `make grt` | the flow into `build/coronet_ce/` through placement, clock tree or global route |
-| `make route final handoff` | detailed route, GDS and hand-off views (stops today in pin access, see above) |
+| `make route final handoff` | pin access, detailed route, fill, GDS and hand-off views |
 | `make signoff` | every stage to GDS, the hand-off views, `signoff run` and the project's own checks |
 | `make checks`, `make checks-bad` | SLVT share, four-state reset run and scan flush; and each of them on its bad input, which must fail |
-| `make check-macro-access` | the router's pin access on every macro pin of the placed design (fails today) |
+| `make check-macro-access` | the router's own pin access on every macro pin of the placed design (fails, see C6) |
 | `make model` | the Murphi protocol models (outside CI) |
 | `tests/unit/run.sh` | unit tests of the periphery modules |
 
@@ -86,14 +87,17 @@ redone only when the content of its inputs changes.
 ## Open items
 
 `signoff/pending` lists every check that fails today, with its figure and
-cause. The largest is C6: OpenROAD's detailed router finds no access point for
-the first connected signal pin of any macro turned by 90 degrees, whatever the
-pin's geometry, and the macros must be turned because they are taller than the
-strip. Until that is solved there is no routed design, so extraction, timing
-sign-off, power, IR drop, DRC, LVS and the hand-off views are open, and RTL
-freeze has not been declared. The port registers' clock spread (26.3 ps from
-the mean) and the insertion (about 400 ps against the plan's 300 ps) are from
-the flow's own report and still need the sign-off clocks check. The instance
+cause. Most follow from C6: until a detailed route is clean, extraction, timing
+sign-off in both modes, power, IR drop, DRC, LVS and the hand-off views are
+open, and RTL freeze has not been declared. The access points that the flow
+makes for the turned macros use a design-level via whose M4 pad, with the pin,
+covers less than M4's minimum area; the kit's deck has not judged it yet. The
+command's rtl comparison fails with 276 RTL registers left without a partner,
+although equiv and gatesim pass on both netlists; its cause is not found. The
+port registers' clock spread (26.3 ps from the mean) and the insertion (about
+400 ps against the plan's 300 ps) are from the flow's own report. The instance
 count stays about 12,000 above the planned 48,000 at the smallest allowed
-pending-table depth. Random-start RTL runs trip internal assertions before
-reset acts (the sign-off RTL runs start from zero).
+pending-table depth. `make check-macro-access` runs the router's own pin access
+and fails, as C6 describes. Random-start RTL runs trip internal assertions
+before reset acts (the sign-off RTL runs start from zero). CI takes about 30
+minutes, above the 20 aimed at, mostly mutants (6 minutes) and placement.
