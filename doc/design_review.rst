@@ -101,11 +101,11 @@ every case.
        lost and the fabric manager waits for ever.                 of the reading side rewinds to the message
                                                                    start.
 
-   C6  The detailed router finds no access point for     high     The router finds the standard cells' access    check_macro_access       partly
-       any signal pin of a quarter-turned macro, since             points with the macro pins set aside, and      (fails as it should on
-       M4 is one-direction only and the kit's VIA45                every macro pin gets a stored access point     the router's own pin
-       reaches outside the macro, so the block cannot              through a V4 via with its M4 pad across the    access); detailed route
-       be routed. The strip is lower than the macros, so           pin. detailed_route runs with -no_pin_access.  of the committed design
-       they cannot stand unturned.                                                                                (open); DRC (open)
+   C6  The detailed router finds no access point for     high     The router finds the standard cells' access    detailed route (run 8:   partly
+       any signal pin of a quarter-turned macro, since             points with the macro pins set aside, and      every net wired, 5 M4
+       M4 is one-direction only and the kit's VIA45                every macro pin gets a stored access point     markers beside abutting
+       reaches outside the macro, so the block cannot              through a V4 via with its M4 pad across the    macros); DRC of the
+       be routed. The strip is lower than the macros, so           pin. detailed_route runs with -no_pin_access.  GDS (open)
+       they cannot stand unturned.
 
    === ================================================== ======== ============================================== ======================== =======

@@ -14,8 +14,8 @@ too. Timing is at SS with scan flops, clock gates, 5% derates (10% on the SRAM
 macros) and 35 ps of setup uncertainty. Runs 1 to 5 end at placement and use
 ideal clocks. Run 6 adds the clock tree and global route, with global-route
 parasitics and hold at SS and FF. Every slack rests on the SRAMs' typical-only
-Liberty and is an estimate. Detailed routing has not completed in any run, so
-the DRC column reads "not run". Area is the standard-cell area reported by the
+Liberty and is an estimate. Run 8 is the first detailed route and its
+slack is from extracted parasitics; earlier runs read "not run" for DRC. Area is the standard-cell area reported by the
 placer.
 
 .. table:: Table 1. Runs
@@ -30,6 +30,7 @@ placer.
    5    working tree      placement     +4.1      0          not run   not run   not run not kept  index.rst, section 1
    6    6bb0fee tree      global route  +0.8      0          +15.0 FF  0         not run 18,438    first_pass.rst
    7    d760ad7 (clone)   global route  +0.7      0          +14.6 FF  0         not run 18,341    signoff_run7.rst
+   8    7afeb07 (clone)   detail route  +8.5      0          +4.6 FF   0         5         18,341    detail_route.rst
    ==== ================= ============= ========= ========== ========= ========= ======= ========= =============================
 
 The clk_cp group met in every run (+537 ps or more). On run 2's database the
@@ -59,7 +60,11 @@ exists yet.
 Run 7 is ``make grt`` on a clean clone of commit d760ad7 (placement made at
 343139a from the same inputs, clock tree and global route redone at d760ad7)
 and the whole sign-off command on its global-route database. It is recorded in
-signoff_run7.rst.
+signoff_run7.rst. Run 8 is the detailed route of that database with the
+stored macro access points (review case C6), recorded in detail_route.rst:
+all nets are routed with 5 M4 spacing markers next to abutting macros, and the
+extracted setup and hold slack of the flow's own timing is +8.5 ps and +4.6 ps
+(FF).
 
 2 Pending-table depth
 =====================

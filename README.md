@@ -18,27 +18,29 @@ south edge, flops in orange and other cells in blue. It is drawn by
 **Status: not signed off.** The design is built through the clock tree and
 global route, and the whole sign-off command has run on the global-route
 database (run 7). The router's own pin access finds no access point on the
-turned macros (review case C6, `runs/first_pass.rst`); the flow now gives those
-pins stored access points and routes with `-no_pin_access`, and the first
-detailed route of the committed design is recorded in `runs/index.rst`. There
-is no signed-off GDS and no hand-off view yet.
+turned macros (review case C6, `runs/first_pass.rst`). The flow now gives those
+pins stored access points and routes with `-no_pin_access`: the first detailed
+route (run 8, `runs/detail_route.rst`) wires every net and leaves 5 M4 spacing
+markers beside abutting macros. There is no GDS, no sign-off run on the routed
+database and no hand-off view yet.
 
 ## Targets and measured results
 
 Simulation and sign-off figures are from `signoff run` on a clean clone of
 commit `d760ad7` (run 7 in `runs/index.rst`, judged at the global-route
 database with `-D stage=5_1_grt`). Layout figures are from the same clone's
-flow. Figures that rest on the SRAMs' typical-only Liberty, and every slack
+flow, and the detailed-route figures from its route stage at commit `7afeb07`
+(run 8). Figures that rest on the SRAMs' typical-only Liberty, and every slack
 before extraction, are estimates.
 
 | Target | Requirement | Measured | Status |
 |---|---|---|---|
 | Sustained workload | >= 0.75 requests per cycle | 0.8651 (FIGURE req_per_cycle, P = 16) | met in RTL simulation |
 | Hit latency | <= 8 cycles | 7 (FIGURE hit_latency_cycles) | met in RTL simulation |
-| clk_core 900 MHz at SS | setup slack >= 0 | +0.7 ps at global route, TNS 0 (estimate) | open: no extraction |
-| clk_cp 400 MHz at SS | setup slack >= 0 | +456 ps at global route (estimate) | open: no extraction |
-| Hold at SS and FF, 8 ps | hold slack >= 0 | +24.1 ps SS, +14.6 ps FF at global route (estimate) | open: no extraction |
-| Port budgets and skew | 445 / 610 / 1200 ps, port registers within 5% of the mean | port registers within 26.3 ps of their mean arrival at global route (flow report) | open: sign-off clocks check needs wires |
+| clk_core 900 MHz at SS | setup slack >= 0 | +8.5 ps after detailed route, flow's OpenSTA on extracted SPEF (run 8, estimate) | open: sign-off timing not run on it |
+| clk_cp 400 MHz at SS | setup slack >= 0 | +489.9 ps after detailed route (run 8, estimate) | open: sign-off timing not run on it |
+| Hold at SS and FF, 8 ps | hold slack >= 0 | +17.8 ps SS, +4.6 ps FF after detailed route (run 8, estimate) | open: sign-off timing not run on it |
+| Port budgets and skew | 445 / 610 / 1200 ps, port registers within 5% of the mean | port registers within 21.0 ps of their mean arrival after detailed route (flow report, run 8) | open: sign-off clocks check not run on it |
 | Instance count | about 48,000 placed | 60,073 placed cells without taps at placement, 69,232 after the tree and repair (P = 16) | not met; planned size corrected in `runs/index.rst` |
 | SLVT share | <= 25% of cells | 5.81% of 69,232 cells (`make check-vt` on the global-route database) | met |
 | Outline | about 5:1, 52% start | 399.978 x 82.620 um die (4.84:1), 52% at floorplan, 57% after the tree | met at floorplan |
@@ -46,7 +48,7 @@ before extraction, are estimates.
 | Grid track share | M6 <= 10%, M7 <= 20% | M6 8.22%, M7 14.95% (`scripts/check_track_share.tcl`, global route) | met |
 | Global route | no overflow | 0 on every layer | met |
 | Static IR drop | <= 3% per rail | not measured (needs the final netlist's power) | open |
-| DRC, LVS | clean | not run: no GDS | open |
+| DRC, LVS | clean | router: 5 M4 spacing markers beside abutting macros (run 8); deck DRC and LVS not run, no GDS | open |
 | Coverage | 90% of lines and branches | 99.8% of lines, 99.6% of branches | met |
 | Mutants | sign-off bars | 30 of 30, control 19 of 20 | met |
 
@@ -87,7 +89,8 @@ redone only when the content of its inputs changes.
 ## Open items
 
 `signoff/pending` lists every check that fails today, with its figure and
-cause. Most follow from C6: until a detailed route is clean, extraction, timing
+cause. Most follow from C6: until a detailed route is clean (run 8 left five
+markers, which a gap between abutting macros should clear), extraction, timing
 sign-off in both modes, power, IR drop, DRC, LVS and the hand-off views are
 open, and RTL freeze has not been declared. The access points that the flow
 makes for the turned macros use a design-level via whose M4 pad, with the pin,
