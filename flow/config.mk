@@ -39,5 +39,9 @@ export SYNTH_ARGS     = -noabc
 # SDC period is a Tcl variable, so ORFS cannot scrape it
 export ABC_CLOCK_PERIOD_IN_PS = 1111
 
+# Register arrays become flip-flops named by entry and bit before any
+# optimisation (see the script)
+export SYNTH_CANONICALIZE_TCL = $(CORONET_ROOT)/flow/synth_canonicalize.tcl
+
 export SYNTH_HIERARCHICAL     = 0
 export SYNTH_REPEATABLE_BUILD = 1

@@ -98,8 +98,9 @@ proc align_pins_to_tracks {inst} {
             set free [expr {$low >= [$core xMin] && $high <= [$core xMax]}]
             foreach other $::placed_macros {
                 set other_box [$other getBBox]
+                set gap [expr {round($::macro_gap * $::dbu)}]
                 if {[$other_box yMin] < [[$inst getBBox] yMax] && [$other_box yMax] > [[$inst getBBox] yMin]
-                        && [$other_box xMin] < $high && [$other_box xMax] > $low} {
+                        && [$other_box xMin] - $gap < $high && [$other_box xMax] + $gap > $low} {
                     set free 0
                 }
             }
@@ -108,7 +109,7 @@ proc align_pins_to_tracks {inst} {
                 return
             }
         }
-        error "[$inst getName] cannot reach an M5 track inside the core"
+        error "[$inst getName] cannot reach an M5 track inside the core, $::macro_gap um from the other macros"
     }
 }
 
@@ -124,10 +125,10 @@ proc place_sram {inst x y orient} {
 set placed_macros {}
 
 # Data ways along the north edge, west to east, centred on the core
-set north_width 0.0
+set north_width [expr {-$macro_gap}]
 foreach entry $north_macros {
     set inst [find_macro {*}$entry]
-    set north_width [expr {$north_width + [um [[$inst getMaster] getHeight]]}]
+    set north_width [expr {$north_width + [um [[$inst getMaster] getHeight]] + $macro_gap}]
 }
 if {$north_width > $core_width} {
     error [format "data macros need %.1f um of a %.1f um core" $north_width $core_width]
@@ -139,22 +140,22 @@ foreach entry $north_macros {
     set width  [um [[$inst getMaster] getHeight]]
     set height [um [[$inst getMaster] getWidth]]
     place_sram $inst $x [expr {$core_uy - $height}] R90
-    set x [um [[$inst getBBox] xMax]]
-    lappend way_boundary $x
+    lappend way_boundary [expr {[um [[$inst getBBox] xMax]] + $macro_gap / 2}]
+    set x [expr {[um [[$inst getBBox] xMax]] + $macro_gap}]
 }
 
 # Tag and generation macros on the south edge, centred under the boundary of
 # ways 1 and 2
-set centre_width 0.0
+set centre_width [expr {-$macro_gap}]
 foreach entry $centre_macros {
     set inst [find_macro {*}$entry]
-    set centre_width [expr {$centre_width + [um [[$inst getMaster] getHeight]]}]
+    set centre_width [expr {$centre_width + [um [[$inst getMaster] getHeight]] + $macro_gap}]
 }
 set x [expr {[lindex $way_boundary 1] - $centre_width / 2}]
 foreach entry $centre_macros {
     set inst [find_macro {*}$entry]
     place_sram $inst $x $core_ly R270
-    set x [um [[$inst getBBox] xMax]]
+    set x [expr {[um [[$inst getBBox] xMax]] + $macro_gap}]
 }
 
 # Connection banks in the south-east corner, flush with the east edge
@@ -162,7 +163,7 @@ set x $core_ux
 foreach entry [lreverse $east_macros] {
     set inst [find_macro {*}$entry]
     place_sram $inst [expr {$x - [um [[$inst getMaster] getHeight]]}] $core_ly R270
-    set x [um [[$inst getBBox] xMin]]
+    set x [expr {[um [[$inst getBBox] xMin]] - $macro_gap}]
 }
 
 foreach inst [$block getInsts] {
@@ -300,7 +301,8 @@ foreach bterm [$block getBTerms] {
 # Checks and save
 # ============================================================================
 
-# Macros lie inside the core, on the manufacturing grid, and apart
+# Macros lie inside the core, on the manufacturing grid, and at least the
+# macro gap apart
 set grid [[$block getTech] getManufacturingGrid]
 set core [$block getCoreArea]
 foreach inst $placed_macros {
@@ -313,10 +315,11 @@ foreach inst $placed_macros {
     }
     foreach other $placed_macros {
         set other_box [$other getBBox]
+        set gap [expr {round($macro_gap * $dbu)}]
         if {$other ne $inst
-                && min([$box xMax], [$other_box xMax]) > max([$box xMin], [$other_box xMin])
+                && min([$box xMax], [$other_box xMax]) + $gap > max([$box xMin], [$other_box xMin])
                 && min([$box yMax], [$other_box yMax]) > max([$box yMin], [$other_box yMin])} {
-            error "macros [$inst getName] and [$other getName] overlap"
+            error "macros [$inst getName] and [$other getName] lie closer than $macro_gap um"
         }
     }
 }

@@ -57,7 +57,7 @@ KIT := $(FLOW_HOME)/platforms/asap7
 $(eval $(call stamp,build/platform/inputs.sha256,scripts/make_platform.tcl $(KIT)/lef/asap7_tech_1x_201209.lef \
     $(KIT)/openRoad/make_tracks.tcl $(KIT)/setRC.tcl $(KIT)/KLayout/asap7.lyt $(KIT)/KLayout/asap7.lyp))
 # The netlist does not depend on the SDC, since config.mk gives ABC its period
-$(eval $(call stamp,$(STAGE_DIR)/stamps/synth.sha256,$(RTL_SOURCES) flow/config.mk build/platform/inputs.sha256))
+$(eval $(call stamp,$(STAGE_DIR)/stamps/synth.sha256,$(RTL_SOURCES) flow/config.mk flow/synth_canonicalize.tcl build/platform/inputs.sha256))
 $(eval $(call stamp,$(STAGE_DIR)/stamps/floorplan.sha256,$(STAGE_DIR)/1_synth.v $(SDC) flow/floorplan.tcl $(STAGE_COMMON) build/platform/inputs.sha256))
 $(eval $(call stamp,$(STAGE_DIR)/stamps/pdn.sha256,$(STAGE_DIR)/2_1_floorplan.odb flow/pdn.tcl $(STAGE_COMMON)))
 $(eval $(call stamp,$(STAGE_DIR)/stamps/scan.sha256,$(STAGE_DIR)/2_2_pdn.odb $(SDC) flow/scan.tcl $(STAGE_COMMON)))

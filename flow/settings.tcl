@@ -49,6 +49,13 @@ set hold_strip_depth   2.7
 set side_halo          0.54
 set min_row_gap        14.0
 
+# Space between neighbouring macros of a row. The first read-data pin lies
+# 48 nm from the macro edge, and with the macros abutting, the wire on it came
+# within M4 spacing of the next macro's blockage (run 8, five markers). The gap
+# is closed to cells by a hard blockage, as every row gap narrower than a
+# tapped row is.
+set macro_gap          0.5
+
 # Welltaps
 set tap_distance 25
 
