@@ -53,7 +53,7 @@ ci-function:
 ci-flow: place check-floorplan check-tracks
 
 ci-early: place
-	signoff run $(CONFIG) --early $(BUILD)/$(DESIGN)/3_place.odb -j $(THREADS)
+	signoff run $(CONFIG) --early $(BUILD)/$(DESIGN)/3_place.odb -j $(THREADS) --out $(BUILD)/signoff_early
 
 # ------------------------------------------------------------------------------
 # Full sign-off and hand-off views

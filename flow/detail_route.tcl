@@ -87,3 +87,4 @@ read_constraints $sdc_file
 puts "--- detailed route, extracted"
 report_clock_arrivals 5_2_route
 report_stage_timing 5_2_route
+report_check_types -max_slew -max_capacitance -max_fanout -violators > [file join $build_dir 5_2_route_electrical.rpt]

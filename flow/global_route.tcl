@@ -34,7 +34,13 @@ estimate_parasitics -global_routing
 puts "--- global route, before repair"
 report_stage_timing 5_1_grt_initial
 
-repair_design
+# Extracted wires load the drivers more than the global-route estimate: run 8
+# read 42 pins up to 30 ps over the 320 ps slew limit after extraction that
+# the global-route stage had passed. The repair therefore aims 20% inside the
+# slew and capacitance limits.
+set electrical_margin 20
+
+repair_design -slew_margin $electrical_margin -cap_margin $electrical_margin
 global_route -start_incremental
 detailed_placement -max_displacement $detail_max_displacement
 route_or_stop design -end_incremental
@@ -45,7 +51,7 @@ repair_timing -hold -setup_margin $setup_margin -hold_margin $hold_margin -verbo
 
 # Timing repair leaves some slew faults on wide nets (run 6: 45 pins up to
 # 17 ps over the limit on a net of 107 loads), so the design is repaired again
-repair_design
+repair_design -slew_margin $electrical_margin -cap_margin $electrical_margin
 global_route -start_incremental
 detailed_placement -max_displacement $detail_max_displacement
 route_or_stop timing -end_incremental
