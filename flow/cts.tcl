@@ -219,6 +219,140 @@ foreach entry $macro_clock_pins {
         [[lindex $best 0] getName] [expr {double([lindex $best 1]) / $dbu}]]
 }
 
+# ============================================================================
+# Far sinks and leaf drivers
+# ============================================================================
+
+# The builder can give a leaf buffer sinks far away from it: in run 8 the
+# leaves of the update engine's gated clock sat 95 um from their flops, and a
+# leaf beside the connection macros spanned 60 um. Sign-off then read up to
+# 122 ps of slew at 48 clock pins at the typical corner, against 60 ps. Every
+# sink farther than the reach from its leaf driver moves to a copy of that
+# driver placed among such sinks and fed from the driver's own input, so the
+# sink keeps the depth of its tree; the copies take groups no wider or taller
+# than twice the reach. Leaves of 20 flops within 40 um still read 53 to
+# 57 ps with the builder's BUFx8 drivers, so every leaf driver becomes the
+# strongest clock buffer. On run 8's tree this took the estimated worst
+# clock-pin slew at the typical corner from 147 ps to 43 ps.
+set clock_leaf_reach  15.0
+set leaf_buffer       $clock_root_buffer
+set upsized           0
+
+proc split_far_sinks {reach_um} {
+    set block [ord::get_db_block]
+    set dbu   [$block getDbUnitsPerMicron]
+    set reach [expr {round($reach_um * $dbu)}]
+    set span  [expr {2 * $reach}]
+    set copies 0
+    set moved 0
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "CLOCK"} {
+            continue
+        }
+        set driver ""
+        set sinks {}
+        set leaf 1
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver $iterm
+                continue
+            }
+            set master [[$iterm getInst] getMaster]
+            if {[$master isSequential] || [$master isBlock]} {
+                lappend sinks $iterm
+            } else {
+                set leaf 0
+            }
+        }
+        if {!$leaf || $driver eq "" || [llength $sinks] == 0 || [llength [$net getBTerms]] > 0} {
+            continue
+        }
+        set driver_inst [$driver getInst]
+        set master [$driver_inst getMaster]
+        if {[$master getName] ni $::clock_buffers} {
+            continue
+        }
+        if {[$master getName] ne $::leaf_buffer} {
+            $driver_inst swapMaster [[ord::get_db] findMaster $::leaf_buffer]
+            set master [$driver_inst getMaster]
+            incr ::upsized
+        }
+        lassign [$driver getAvgXY] found dx dy
+        set far {}
+        foreach iterm $sinks {
+            lassign [$iterm getAvgXY] found x y
+            if {abs($x - $dx) + abs($y - $dy) > $reach} {
+                lappend far [list $x $y $iterm]
+            }
+        }
+        if {[llength $far] == 0} {
+            continue
+        }
+        # Groups no wider or taller than twice the reach, filled west to east
+        set groups {}
+        foreach entry [lsort -integer -index 0 $far] {
+            lassign $entry x y iterm
+            set placed 0
+            for {set i 0} {$i < [llength $groups]} {incr i} {
+                lassign [lindex $groups $i] x0 x1 y0 y1 members
+                set nx0 [expr {min($x0, $x)}]
+                set nx1 [expr {max($x1, $x)}]
+                set ny0 [expr {min($y0, $y)}]
+                set ny1 [expr {max($y1, $y)}]
+                if {$nx1 - $nx0 <= $span && $ny1 - $ny0 <= $span} {
+                    lappend members $entry
+                    lset groups $i [list $nx0 $nx1 $ny0 $ny1 $members]
+                    set placed 1
+                    break
+                }
+            }
+            if {!$placed} {
+                lappend groups [list $x $x $y $y [list $entry]]
+            }
+        }
+        set input_net ""
+        foreach iterm [$driver_inst getITerms] {
+            if {[$iterm isInputSignal] && [[$iterm getMTerm] getSigType] eq "SIGNAL"} {
+                set input_name [[$iterm getMTerm] getName]
+                set input_net  [$iterm getNet]
+            }
+        }
+        set output_name [[$driver getMTerm] getName]
+        set width  [$master getWidth]
+        set height [$master getHeight]
+        foreach group $groups {
+            lassign $group x0 x1 y0 y1 members
+            set sx 0
+            set sy 0
+            foreach entry $members {
+                incr sx [lindex $entry 0]
+                incr sy [lindex $entry 1]
+            }
+            set cx [expr {$sx / [llength $members]}]
+            set cy [expr {$sy / [llength $members]}]
+            set name "[$driver_inst getName]_far_$copies"
+            set copy [odb::dbInst_create $block $master $name]
+            $copy setLocation [expr {$cx - $width / 2}] [expr {$cy - $height / 2}]
+            $copy setPlacementStatus PLACED
+            [$copy findITerm $input_name] connect $input_net
+            set copy_net [odb::dbNet_create $block "[$net getName]_far_$copies"]
+            $copy_net setSigType CLOCK
+            [$copy findITerm $output_name] connect $copy_net
+            foreach entry $members {
+                set iterm [lindex $entry 2]
+                $iterm disconnect
+                $iterm connect $copy_net
+                incr moved
+            }
+            incr copies
+        }
+    }
+    puts [format "far clock sinks: %d moved to %d driver copies (reach %.1f um)" $moved $copies $reach_um]
+}
+
+split_far_sinks $clock_leaf_reach
+puts "leaf drivers made $leaf_buffer: $upsized"
+
 detailed_placement -max_displacement $detail_max_displacement
 check_placement -verbose
 
