@@ -9,7 +9,7 @@ CONFIG       := signoff/$(DESIGN).toml
 BUILD        := build
 THREADS      ?= 8
 
-.PHONY: all model lint bench ci ci-function ci-flow ci-early signoff check-tracks-final check-vt-final scan-flush-final clean
+.PHONY: all model lint bench ci ci-function ci-flow ci-early signoff check-tracks-final check-vt-final scan-flush-final layout-picture clean
 
 all: place
 
@@ -77,6 +77,11 @@ check-vt-final: $(STAGE_DIR)/6_final.odb
 
 scan-flush-final: $(STAGE_DIR)/6_final.odb
 	$(MAKE) --no-print-directory scan-flush SCAN_NETLIST=$(STAGE_DIR)/6_final.v SCAN_DATABASE=$(STAGE_DIR)/6_final.odb
+
+# Picture of the routed layout, metal layers M4 to M7
+layout-picture: $(STAGE_DIR)/6_final.gds
+	$(PYTHON_EXE) scripts/gds_picture.py $(STAGE_DIR)/6_final.gds $(PLATFORM_DIR)/KLayout/asap7.lyp \
+	    $(STAGE_DIR)/6_final.png 2400 40,50,60,70,100
 
 clean:
 	rm -rf $(BUILD)/$(DESIGN) $(BUILD)/bench $(BUILD)/signoff
