@@ -25,7 +25,7 @@ STAGE_ENV := PLATFORM_DIR=$(PLATFORM_DIR) BUILD_DIR=$(STAGE_DIR) SDC_FILE=$(SDC)
              FLOW_THREADS=$(FLOW_THREADS) FLOW_SETTINGS_EXTRA=$(FLOW_SETTINGS_EXTRA)
 OPENROAD  := openroad -exit -no_init -threads $(FLOW_THREADS)
 
-.PHONY: platform synth floorplan pdn scan place cts grt route final handoff \
+.PHONY: platform synth floorplan pdn scan place cts grt route eco final handoff \
         check-floorplan check-tracks check-macro-access FORCE
 
 platform:  build/platform/asap7/lef/asap7_tech_1x_201209.lef
@@ -37,6 +37,7 @@ place:     $(STAGE_DIR)/3_place.odb
 cts:       $(STAGE_DIR)/4_cts.odb
 grt:       $(STAGE_DIR)/5_1_grt.odb
 route:     $(STAGE_DIR)/5_2_route.odb
+eco:       $(STAGE_DIR)/5_3_eco.odb
 final:     $(STAGE_DIR)/6_final.gds
 handoff:   $(STAGE_DIR)/handoff/coronet_ce.lef
 
@@ -65,7 +66,8 @@ $(eval $(call stamp,$(STAGE_DIR)/stamps/place.sha256,$(STAGE_DIR)/2_3_scan.odb $
 $(eval $(call stamp,$(STAGE_DIR)/stamps/cts.sha256,$(STAGE_DIR)/3_place.odb $(SDC) flow/cts.tcl $(STAGE_COMMON)))
 $(eval $(call stamp,$(STAGE_DIR)/stamps/grt.sha256,$(STAGE_DIR)/4_cts.odb $(SDC) flow/global_route.tcl $(STAGE_COMMON)))
 $(eval $(call stamp,$(STAGE_DIR)/stamps/route.sha256,$(STAGE_DIR)/5_1_grt.odb $(SDC) flow/detail_route.tcl flow/pin_access.tcl flow/macro_access.py $(STAGE_COMMON)))
-$(eval $(call stamp,$(STAGE_DIR)/stamps/final.sha256,$(STAGE_DIR)/5_2_route.odb $(SDC) flow/final.tcl $(STAGE_COMMON)))
+$(eval $(call stamp,$(STAGE_DIR)/stamps/eco.sha256,$(STAGE_DIR)/5_2_route.odb $(SDC) flow/eco.tcl flow/macro_access.py $(STAGE_COMMON)))
+$(eval $(call stamp,$(STAGE_DIR)/stamps/final.sha256,$(STAGE_DIR)/5_3_eco.odb $(SDC) flow/final.tcl $(STAGE_COMMON)))
 $(eval $(call stamp,$(STAGE_DIR)/stamps/handoff.sha256,$(STAGE_DIR)/6_final.odb $(STAGE_DIR)/6_final.gds $(SDC) flow/views.tcl $(STAGE_COMMON)))
 
 # ============================================================================
@@ -111,6 +113,15 @@ $(STAGE_DIR)/5_2_route.odb: $(STAGE_DIR)/stamps/route.sha256 | $(STAGE_DIR)/logs
 	time openroad -python -exit flow/macro_access.py \
 	    $(STAGE_DIR)/5_1_grt_pins.odb $(STAGE_DIR)/5_1_grt_access.odb 2>&1 | tee $(STAGE_DIR)/logs/5_2_access.log
 	time $(STAGE_ENV) $(OPENROAD) flow/detail_route.tcl 2>&1 | tee $(STAGE_DIR)/logs/5_2_route.log
+
+# The last setup misses are repaired on the routed database with its
+# extracted parasitics, and only the changed nets are routed again
+$(STAGE_DIR)/5_3_eco.odb: $(STAGE_DIR)/stamps/eco.sha256 | $(STAGE_DIR)/logs
+	time ECO_STEP=repair $(STAGE_ENV) $(OPENROAD) flow/eco.tcl 2>&1 | tee $(STAGE_DIR)/logs/5_3_eco_repair.log
+	time ECO_STEP=pins $(STAGE_ENV) $(OPENROAD) flow/eco.tcl 2>&1 | tee $(STAGE_DIR)/logs/5_3_eco_pins.log
+	time openroad -python -exit flow/macro_access.py \
+	    $(STAGE_DIR)/5_3_eco_pins.odb $(STAGE_DIR)/5_3_eco_access.odb 2>&1 | tee $(STAGE_DIR)/logs/5_3_eco_access.log
+	time ECO_STEP=route $(STAGE_ENV) $(OPENROAD) flow/eco.tcl 2>&1 | tee $(STAGE_DIR)/logs/5_3_eco_route.log
 
 $(STAGE_DIR)/6_final.odb: $(STAGE_DIR)/stamps/final.sha256 | $(STAGE_DIR)/logs
 	time $(STAGE_ENV) $(OPENROAD) flow/final.tcl 2>&1 | tee $(STAGE_DIR)/logs/6_final.log
