@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------------
-# eco.tcl  Timing repair on the routed database, in three sessions
+# eco.tcl  Timing repair on the routed database
 # ----------------------------------------------------------------------------
 #
 # ECO_STEP selects the session:
@@ -7,11 +7,9 @@
 #           existing cells locked, legalization of the new and resized cells,
 #           their nets' wires removed and routed again globally
 #           -> 5_3_eco_grt.odb
-#   pins    the router's pin access of the standard cells, with the macro
-#           signal pins set aside as in flow/pin_access.tcl
-#           -> 5_3_eco_pins.odb
-#           (flow/macro_access.py then gives the macro pins their access
-#           points -> 5_3_eco_access.odb)
+#   (then flow/eco_pins.py finds the standard cells' access points
+#   -> 5_3_eco_pins.odb, and flow/macro_access.py gives the macro pins theirs
+#   -> 5_3_eco_access.odb)
 #   route   detailed route of the changed nets, checks, extraction and timing
 #           -> 5_3_eco.odb, 5_3_eco.spef
 
@@ -118,30 +116,6 @@ switch -- $step {
         report_stage_timing 5_3_eco_repair
         write_db [file join $build_dir 5_3_eco_grt.odb]
     }
-    pins {
-        read_db [file join $build_dir 5_3_eco_grt.odb]
-        set block [ord::get_db_block]
-        set taken_off {}
-        foreach inst [$block getInsts] {
-            if {![[$inst getMaster] isBlock]} {
-                continue
-            }
-            foreach iterm [$inst getITerms] {
-                set net [$iterm getNet]
-                if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
-                    continue
-                }
-                lappend taken_off $iterm $net
-                $iterm disconnect
-            }
-        }
-        pin_access
-        foreach {iterm net} $taken_off {
-            $iterm connect $net
-        }
-        puts "macro signal pins set aside during pin access: [expr {[llength $taken_off] / 2}]"
-        write_db [file join $build_dir 5_3_eco_pins.odb]
-    }
     route {
         read_stage_db_corners [file join $build_dir 5_3_eco_access.odb]
         set block [ord::get_db_block]
@@ -191,6 +165,6 @@ switch -- $step {
         report_check_types -max_slew -max_capacitance -max_fanout -violators > [file join $build_dir 5_3_eco_electrical.rpt]
     }
     default {
-        error "ECO_STEP must be repair, pins or route, not $step"
+        error "ECO_STEP must be repair or route, not $step"
     }
 }
