@@ -7,9 +7,8 @@
 #           existing cells locked, legalization of the new and resized cells,
 #           their nets' wires removed and routed again globally
 #           -> 5_3_eco_grt.odb
-#   (then flow/eco_pins.py finds the standard cells' access points
-#   -> 5_3_eco_pins.odb, and flow/macro_access.py gives the macro pins theirs
-#   -> 5_3_eco_access.odb)
+#   (then flow/eco_pins.py makes the access points of the standard cells and
+#   of the macro pins -> 5_3_eco_access.odb)
 #   route   detailed route of the changed nets, checks, extraction and timing
 #           -> 5_3_eco.odb, 5_3_eco.spef
 
