@@ -66,7 +66,7 @@ $(eval $(call stamp,$(STAGE_DIR)/stamps/place.sha256,$(STAGE_DIR)/2_3_scan.odb $
 $(eval $(call stamp,$(STAGE_DIR)/stamps/cts.sha256,$(STAGE_DIR)/3_place.odb $(SDC) flow/cts.tcl $(STAGE_COMMON)))
 $(eval $(call stamp,$(STAGE_DIR)/stamps/grt.sha256,$(STAGE_DIR)/4_cts.odb $(SDC) flow/global_route.tcl $(STAGE_COMMON)))
 $(eval $(call stamp,$(STAGE_DIR)/stamps/route.sha256,$(STAGE_DIR)/5_1_grt.odb $(SDC) flow/detail_route.tcl flow/pin_access.tcl flow/macro_access.py $(STAGE_COMMON)))
-$(eval $(call stamp,$(STAGE_DIR)/stamps/eco.sha256,$(STAGE_DIR)/5_2_route.odb $(SDC) flow/eco.tcl flow/eco_pins.py $(STAGE_COMMON)))
+$(eval $(call stamp,$(STAGE_DIR)/stamps/eco.sha256,$(STAGE_DIR)/5_2_route.odb $(SDC) flow/eco.tcl $(STAGE_COMMON)))
 $(eval $(call stamp,$(STAGE_DIR)/stamps/final.sha256,$(STAGE_DIR)/5_3_eco.odb $(SDC) flow/final.tcl $(STAGE_COMMON)))
 $(eval $(call stamp,$(STAGE_DIR)/stamps/handoff.sha256,$(STAGE_DIR)/6_final.odb $(STAGE_DIR)/6_final.gds $(SDC) flow/views.tcl $(STAGE_COMMON)))
 
@@ -114,13 +114,10 @@ $(STAGE_DIR)/5_2_route.odb: $(STAGE_DIR)/stamps/route.sha256 | $(STAGE_DIR)/logs
 	    $(STAGE_DIR)/5_1_grt_pins.odb $(STAGE_DIR)/5_1_grt_access.odb 2>&1 | tee $(STAGE_DIR)/logs/5_2_access.log
 	time $(STAGE_ENV) $(OPENROAD) flow/detail_route.tcl 2>&1 | tee $(STAGE_DIR)/logs/5_2_route.log
 
-# The last setup misses are repaired on the routed database with its
-# extracted parasitics, and only the changed nets are routed again
+# The last setup and slew misses are repaired on the routed database by Vt
+# swaps alone, which leave every wire as routed
 $(STAGE_DIR)/5_3_eco.odb: $(STAGE_DIR)/stamps/eco.sha256 | $(STAGE_DIR)/logs
-	time ECO_STEP=repair $(STAGE_ENV) $(OPENROAD) flow/eco.tcl 2>&1 | tee $(STAGE_DIR)/logs/5_3_eco_repair.log
-	time openroad -python -exit flow/eco_pins.py \
-	    $(STAGE_DIR)/5_3_eco_grt.odb $(STAGE_DIR)/5_3_eco_access.odb $(FLOW_THREADS) 2>&1 | tee $(STAGE_DIR)/logs/5_3_eco_pins.log
-	time ECO_STEP=route $(STAGE_ENV) $(OPENROAD) flow/eco.tcl 2>&1 | tee $(STAGE_DIR)/logs/5_3_eco_route.log
+	time $(STAGE_ENV) $(OPENROAD) flow/eco.tcl 2>&1 | tee $(STAGE_DIR)/logs/5_3_eco.log
 
 $(STAGE_DIR)/6_final.odb: $(STAGE_DIR)/stamps/final.sha256 | $(STAGE_DIR)/logs
 	time $(STAGE_ENV) $(OPENROAD) flow/final.tcl 2>&1 | tee $(STAGE_DIR)/logs/6_final.log
