@@ -68,10 +68,10 @@ every case.
        so every UPDATE made the others stale, with 2%              and group i, and each UPDATE names a hot       ratio)
        hits and 0.24 requests per cycle.                           destination.
 
-   R10 A clock trunk buffered from the west edge puts     medium   clk_core is carried unloaded to the midpoint   clock tree report,       partly
-       about 190 ps between the ends of the strip, so              and fanned out by a balanced tree. No clock    placed timing
-       request and descriptor registers differ by about            gate drives a port register.
-       95 ps against a 56 ps window.
+   R10 A clock trunk buffered from the west edge puts     medium   clk_core is carried unloaded to the midpoint   clock tree report,       passes
+       about 190 ps between the ends of the strip, so              and fanned out by a balanced tree. No clock    sign-off clocks check
+       request and descriptor registers differ by about            gate drives a port register.                   (run 11: port registers
+       95 ps against a 56 ps window.                                                                              within 35.3 ps of mean)
 
    R11 The kit's SRAM model ORs a write into the old      low      The project's own model, in which a write      four-state reset run     passes
        word, so the sweep's zero writes clear nothing and          replaces the word, is used by every
@@ -101,11 +101,14 @@ every case.
        lost and the fabric manager waits for ever.                 of the reading side rewinds to the message
                                                                    start.
 
-   C6  The detailed router finds no access point for     high     The router finds the standard cells' access    detailed route (run 8:   partly
-       any signal pin of a quarter-turned macro, since             points with the macro pins set aside, and      every net wired, 5 M4
-       M4 is one-direction only and the kit's VIA45                every macro pin gets a stored access point     markers beside abutting
-       reaches outside the macro, so the block cannot              through a V4 via with its M4 pad across the    macros); DRC of the
-       be routed. The strip is lower than the macros, so           pin. detailed_route runs with -no_pin_access.  GDS (open)
-       they cannot stand unturned.
+   C6  The detailed router finds no access point for      high     The router finds the standard cells' access    detailed route (run 11:  partly
+       any signal pin of a quarter-turned macro, since             points with the macro pins set aside, and      every net wired, 0
+       M4 is one-direction only and the kit's VIA45                every macro pin gets a stored access point     markers); DRC of the
+       reaches outside the macro, so the block cannot              through a V4 via with its M4 pad across the    GDS (open: M4.W.5 at
+       be routed. The strip is lower than the macros, so           pin. detailed_route runs with -no_pin_access.  the pads)
+       they cannot stand unturned.                                 The pad, 24 nm wide, breaks the deck's 44 nm
+                                                                   width for M4 across its direction; no pad
+                                                                   meets that, the cut's enclosure and the
+                                                                   macro's obstruction at once.
 
    === ================================================== ======== ============================================== ======================== =======

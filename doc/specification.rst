@@ -261,7 +261,9 @@ the first outline.
    ============================================== ================
 
 The cell area of the trial synthesis replaces the estimate, and the die is fixed
-at RTL freeze. Both are rounded to the row and site grid.
+at RTL freeze. Both are rounded to the row and site grid. At RTL freeze
+(section 14) the synthesized cells take 7,887.6 um2, which gives a core of
+398.358 x 80.460 um (32,051.9 um2, 4.95:1) and a die of 400.518 x 82.620 um.
 
 The macros sit in two rows, flush with the north and south core edges, with
 their pin edges toward the channel between them. Table 8 gives their placement
@@ -272,13 +274,13 @@ for a 377 um core, with x measured from the west core edge.
    ============== ====== ===== ============ =====================================================
    Macro          Orient Row   x (um)       Rule
    ============== ====== ===== ============ =====================================================
-   data way 0     R90    north 20.5         four ways abutted, centred on the strip
+   data way 0     R90    north 20.5         four ways 0.5 um apart, centred on the strip
    data way 1     R90    north 104.5        boundary of ways 1 and 2 on the midpoint
    data way 2     R90    north 188.5
    data way 3     R90    north 272.5
    tag            R270   south 146.5        centred on the midpoint
-   generation     R270   south 230.5        abutted to the east end of the tag macro
-   connection 0   R270   south 293          abutted to connection 1
+   generation     R270   south 230.5        0.5 um east of the tag macro
+   connection 0   R270   south 293          0.5 um west of connection 1
    connection 1   R270   south 335          flush with the east edge
    ============== ====== ===== ============ =====================================================
 
@@ -291,7 +293,12 @@ the tag macro, and the health registers between the generation and connection
 macros.
 
 A gap in a macro row must be at least 14 um wide or closed by a hard placement
-blockage, because shorter rows get no tap cells. The north row leaves 20.5 um at
+blockage, because shorter rows get no tap cells. Neighbouring macros of a row
+stand 0.5 um apart (after alignment of their pins to the M5 tracks, 0.528 um),
+closed by such a blockage: each macro's first read-data pin lies 48 nm from
+its edge, and with abutting macros the wire on it came within M4 spacing of
+the next macro. The x positions of Table 8 are those of the first outline;
+the flow computes them from the outline of the day. The north row leaves 20.5 um at
 each end, which holds for a core of 364 um or more. The generation macro is half
 as tall as its neighbours, and the 42 um rows above it keep their own tap cells.
 Room for hold buffers is left beside every macro's pin edge.
@@ -450,3 +457,14 @@ Table 13 gives the names that the sign-off configuration and the testbench use.
    figures          ``FIGURE req_per_cycle`` (workload run, at least 0.75),
                     ``FIGURE hit_latency_cycles`` (latency run, at most 8)
    ================ ===================================================================
+
+14 RTL freeze
+=============
+
+The RTL is frozen as of commit 25a6ece, the last change to rtl/, declared once
+the whole sign-off command had run in both modes on a routed design built from
+it (runs 10 and 11, runs/signoff_run11.rst). The outline that the frozen RTL gives at 52%
+starting utilization is recorded in runs/outline.rst and section 7. A later
+change to rtl/ needs a reason from a report, a review finding or a failing
+test, named in its commit message and in the review table. Coverage (90% of
+lines and branches) runs in CI with the bench and mutants.

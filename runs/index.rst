@@ -31,6 +31,9 @@ placer.
    6    6bb0fee tree      global route  +0.8      0          +15.0 FF  0         not run 18,438    first_pass.rst
    7    d760ad7 (clone)   global route  +0.7      0          +14.6 FF  0         not run 18,341    signoff_run7.rst
    8    7afeb07 (clone)   detail route  +8.5      0          +4.6 FF   0         5         18,341    detail_route.rst
+   9    run 8, 5232f0d    sign-off      +8.5      0          +4.6 FF   0         5 / 8     18,341    signoff_run9.rst
+   10   42cee00 (clone)   sign-off      -15.2     -63.4      +1.4 FF   0         0 / 31    18,523    signoff_run11.rst
+   11   run 10, b880471   ECO, sign-off +14.8     0          +1.4 FF   0         0 / 31    18,523    signoff_run11.rst
    ==== ================= ============= ========= ========== ========= ========= ======= ========= =============================
 
 The clk_cp group met in every run (+537 ps or more). On run 2's database the
@@ -65,6 +68,17 @@ stored macro access points (review case C6), recorded in detail_route.rst:
 all nets are routed with 5 M4 spacing markers next to abutting macros, and the
 extracted setup and hold slack of the flow's own timing is +8.5 ps and +4.6 ps
 (FF).
+
+Runs 9 to 11 are judged by the whole sign-off command in both modes (func and
+shift) at SS, TT and FF with its own extraction; their slack is the command's,
+and their DRC column gives the router's markers and the deck's judged markers
+in its sampled windows. Run 9 judged run 8's routed database and found the
+clock-pin slew, data slew and M4 markers that runs 10 and 11 fix, and the
+M4.W.5 markers of the macro access pads that stay open
+(signoff_run9.rst). Run 10 is the full rebuild with those fixes, and run 11
+adds the metal-free ECO stage; its recorded run ends SIGNOFF OPEN with 26
+checks passed and drc and electrical open (signoff_run11.rst). The outline
+at RTL freeze is recorded in outline.rst.
 
 2 Pending-table depth
 =====================

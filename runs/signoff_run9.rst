@@ -2,9 +2,9 @@
 .. signoff_run9.rst  First whole sign-off run on a routed database
 .. ----------------------------------------------------------------------------
 
-=======================================
+=========================================
 Sign-off run on the routed design (run 9)
-=======================================
+=========================================
 
 1 Run
 =====

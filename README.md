@@ -8,49 +8,56 @@ stream from the fabric manager that fills and updates routes. The block is one
 flat level, `coronet_ce`, on ASAP7 with metal layers M1 to M7 only, at 900 MHz
 at SS, with eight SRAM macros.
 
-![Layout at global route](runs/global_route.png)
+![Routed layout](runs/routed_layout.png)
 
-The picture is the design after the clock tree and global route (run 7): data
-macros along the north edge, tag, generation and connection macros along the
-south edge, flops in orange and other cells in blue. It is drawn by
-`scripts/layout_boxes.tcl` and `scripts/layout_picture.py`.
+The picture is the routed design of run 11 drawn from its GDS by
+`make layout-picture` (`scripts/gds_picture.py`): M4 green, M5 orange, M6
+purple, M7 red. The data macros lie along the north edge, the tag, generation
+and connection macros along the south edge; the macros are empty cells in the
+GDS.
 
-**Status: not signed off.** The design is built through the clock tree and
-global route, and the whole sign-off command has run on the global-route
-database (run 7). The router's own pin access finds no access point on the
-turned macros (review case C6, `runs/first_pass.rst`). The flow now gives those
-pins stored access points and routes with `-no_pin_access`: the first detailed
-route (run 8, `runs/detail_route.rst`) wires every net and leaves 5 M4 spacing
-markers beside abutting macros. There is no GDS, no sign-off run on the routed
-database and no hand-off view yet.
+**Status: not signed off (SIGNOFF OPEN).** The design is built from RTL to
+GDS, hand-off views and a whole `signoff run` in both modes (func and shift).
+The recorded run 11 (`runs/signoff_run11.rst`) passes 26 checks, among them
+rtl, equiv, gatesim, slack, clocks, routing, LVS, power and IR drop, and
+leaves two open, each with a row in `signoff/pending`: **drc** (M4.W.5 at the
+access pads of the turned macros' pins, review case C6, and one V0.M1.AUX.3
+marker not yet analysed) and **electrical** (33 pins on two long nets up to
+332 ps of slew at FF against 320 ps). **RTL freeze** is declared as of commit
+`25a6ece` (`doc/specification.rst`, section 14); the outline at freeze is in
+`runs/outline.rst`.
 
 ## Targets and measured results
 
-Simulation and sign-off figures are from `signoff run` on a clean clone of
-commit `d760ad7` (run 7 in `runs/index.rst`, judged at the global-route
-database with `-D stage=5_1_grt`). Layout figures are from the same clone's
-flow, and the detailed-route figures from its route stage at commit `7afeb07`
-(run 8). Figures that rest on the SRAMs' typical-only Liberty, and every slack
-before extraction, are estimates.
+Sign-off figures are from `signoff run --record` of run 11 (the design of a
+clean clone at commit `42cee00`, routed, with the ECO stage of commit
+`b880471`; judged at commit `efeef82`; figures in `runs/signoff.csv`). Flow
+figures are from the same build. Paths that touch the SRAMs rest on their
+typical-only timing views and are estimates, as the command notes.
 
-| Target | Requirement | Measured | Status |
+| Target | Requirement | Measured (run 11) | Status |
 |---|---|---|---|
 | Sustained workload | >= 0.75 requests per cycle | 0.8651 (FIGURE req_per_cycle, P = 16) | met in RTL simulation |
 | Hit latency | <= 8 cycles | 7 (FIGURE hit_latency_cycles) | met in RTL simulation |
-| clk_core 900 MHz at SS | setup slack >= 0 | +8.5 ps after detailed route, flow's OpenSTA on extracted SPEF (run 8, estimate) | open: sign-off timing not run on it |
-| clk_cp 400 MHz at SS | setup slack >= 0 | +489.9 ps after detailed route (run 8, estimate) | open: sign-off timing not run on it |
-| Hold at SS and FF, 8 ps | hold slack >= 0 | +17.8 ps SS, +4.6 ps FF after detailed route (run 8, estimate) | open: sign-off timing not run on it |
-| Port budgets and skew | 445 / 610 / 1200 ps, port registers within 5% of the mean | port registers within 21.0 ps of their mean arrival after detailed route (flow report, run 8) | open: sign-off clocks check not run on it |
-| Instance count | about 48,000 placed | 60,073 placed cells without taps at placement, 69,232 after the tree and repair (P = 16) | not met; planned size corrected in `runs/index.rst` |
-| SLVT share | <= 25% of cells | 5.81% of 69,232 cells (`make check-vt` on the global-route database) | met |
-| Outline | about 5:1, 52% start | 399.978 x 82.620 um die (4.84:1), 52% at floorplan, 57% after the tree | met at floorplan |
-| Floorplan and scan targets | pin sides, macro orientation, 16 chains | `make check-floorplan` passes in CI | met |
-| Grid track share | M6 <= 10%, M7 <= 20% | M6 8.22%, M7 14.95% (`scripts/check_track_share.tcl`, global route) | met |
-| Global route | no overflow | 0 on every layer | met |
-| Static IR drop | <= 3% per rail | not measured (needs the final netlist's power) | open |
-| DRC, LVS | clean | router: 5 M4 spacing markers beside abutting macros (run 8); deck DRC and LVS not run, no GDS | open |
+| clk_core 900 MHz at SS | setup slack >= 0 | +14.8 ps (func SS); shift SS +355.4 ps | met (sign-off slack) |
+| clk_cp 400 MHz at SS | setup slack >= 0 | included in the slack check, which passes in both modes | met |
+| Hold at SS, TT and FF | hold slack >= 0 | +20.0 ps SS, +17.0 ps TT, +1.4 ps FF | met, thin at FF |
+| Port budgets and skew | 445 / 610 / 1200 ps, port registers within 5% of the period | port registers within 35.3 ps of their mean (clocks check passes) | met |
+| Clock-pin slew | <= 60 ps at TT | 56.5 ps | met |
+| Slew, capacitance, fanout | Liberty and SDC limits | 33 pins over 320 ps at FF, worst 332.3 ps | open (pending row) |
+| Instance count | about 48,000 placed | 70,304 placed cells without taps after the tree and repair; 60,852 from synthesis | not met; planned size corrected in `runs/index.rst` |
+| SLVT share | <= 25% of cells | 5.83% of 70,304 cells (`make check-vt-final`) | met |
+| Outline | about 5:1, 52% start | die 400.518 x 82.620 um (4.85:1), core 4.95:1; 52% at floorplan, 58% routed | met, fixed at freeze |
+| Floorplan and scan targets | pin sides, macro orientation, 16 chains | `make check-floorplan` passes; 16 chains flushed (`make scan-flush-final`) | met |
+| Grid track share | M6 <= 10%, M7 <= 20% | M6 8.21%, M7 14.93% (`make check-tracks-final`) | met |
+| Routing | M1 to M7, no overflow, clean | global route overflow 0; 0 router violations | met |
+| Static IR drop | <= 3% per rail | 0.536% (3.75 mV) | met |
+| Power | reported | 73.7 mW, of it 54.0 mW the macros' stated power | reported |
+| DRC | clean | 31 judged markers in 74 of 369 windows: 30 M4.W.5, 1 V0.M1.AUX.3 | open (pending row) |
+| LVS | clean | passes (the kit has no device extraction; metal and vias traced) | met |
+| Four-state reset run | no unknown control output | passes (`make fourstate`) | met |
 | Coverage | 90% of lines and branches | 99.8% of lines, 99.6% of branches | met |
-| Mutants | sign-off bars | 30 of 30, control 19 of 20 | met |
+| Mutants | sign-off bars | 100%, control 95% (survivor 92) | met |
 
 ## Tools
 
@@ -67,7 +74,8 @@ the GDS and the layout picture, and Debian's `rumur` for the protocol models.
 | `make ci` | the test command of CI: `signoff run --only lock,design,bench,coverage,mutants`, the flow through placement, the floorplan and track-share checks, and `signoff run --early` on the placed database |
 | `make bench` | the testbench's twelve runs on the RTL through `signoff` |
 | `make place`, `make cts`, `make grt` | the flow into `build/coronet_ce/` through placement, clock tree or global route |
-| `make route final handoff` | pin access, detailed route, fill, GDS and hand-off views |
+| `make route eco final handoff` | pin access, detailed route, the metal-free ECO, fill, GDS and hand-off views (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC in `build/coronet_ce/handoff/`) |
+| `make layout-picture` | the routed layout picture from the GDS |
 | `make signoff` | every stage to GDS, the hand-off views, `signoff run` and the project's own checks |
 | `make checks`, `make checks-bad` | SLVT share, four-state reset run and scan flush; and each of them on its bad input, which must fail |
 | `make check-macro-access` | the router's own pin access on every macro pin of the placed design (fails, see C6) |
@@ -89,18 +97,24 @@ redone only when the content of its inputs changes.
 ## Open items
 
 `signoff/pending` lists every check that fails today, with its figure and
-cause. Most follow from C6: until a detailed route is clean (run 8 left five
-markers, which a gap between abutting macros should clear), extraction, timing
-sign-off in both modes, power, IR drop, DRC, LVS and the hand-off views are
-open, and RTL freeze has not been declared. The access points that the flow
-makes for the turned macros use a design-level via whose M4 pad, with the pin,
-covers less than M4's minimum area; the kit's deck has not judged it yet. The
-command's rtl comparison fails with 276 RTL registers left without a partner,
-although equiv and gatesim pass on both netlists; its cause is not found. The
-port registers' clock spread (26.3 ps from the mean) and the insertion (about
-400 ps against the plan's 300 ps) are from the flow's own report. The instance
-count stays about 12,000 above the planned 48,000 at the smallest allowed
-pending-table depth. `make check-macro-access` runs the router's own pin access
-and fails, as C6 describes. Random-start RTL runs trip internal assertions
-before reset acts (the sign-off RTL runs start from zero). CI takes about 30
-minutes, above the 20 aimed at, mostly mutants (6 minutes) and placement.
+cause:
+
+- **drc**: every macro signal pin carries an access pad made by the flow
+  (`flow/macro_access.py`), 24 nm wide and running out of the turned macro
+  across M4's direction. The deck's M4.W.5 wants 44 nm there. The V4 cut's
+  enclosure and the macro's obstruction beside the pin leave no other pad
+  shape on a turned macro, and the strip is too low for unturned macros
+  (review case C6). One V0.M1.AUX.3 marker inside an OR2x2 cell is not yet
+  analysed. The deck samples windows, so the die's full count is unknown.
+- **electrical**: two wire-dominated nets (83 and 86 loads) keep up to 332 ps
+  of slew at FF. They need a buffer and new wiring; the ECO stage only swaps
+  Vt flavours, since a buffering ECO's route stopped on DRT-1231 (run 11).
+- The locked `cells` limit misstates the requirement (`coronet_ce-limits-cells`).
+
+Weaknesses also on record: hold at FF has 1.4 ps of margin; the instance
+count is about 22,000 above the planned 48,000 at the smallest allowed
+pending-table depth; `make check-macro-access` runs the router's own pin
+access and fails, as C6 describes; random-start RTL runs trip internal
+assertions before reset acts (the sign-off RTL runs start from zero); CI takes
+about 20 to 30 minutes. The recorded sign-off run read a build made in a clean
+clone of the repository, linked as build/.
