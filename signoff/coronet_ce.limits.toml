@@ -5,8 +5,9 @@
 kind = "block"
 kit = "asap7"
 
-# Ceiling on the synthesised size: twice the planned 48,000 instances.
-cells = 96000
+# Planned size: synthesized cells at a pending-table depth of 16, the depth
+# nearest the first estimate of 48,000 instances (61,000 after trial synthesis)
+cells = 61000
 
 [limits]
 ir_drop_pct = 3
@@ -78,3 +79,8 @@ min = 0.75
 [[goal]]
 figure = "bench_hit_latency_cycles"
 max = 8
+
+# Outline at RTL freeze: 52% starting utilization, about 5:1
+[[goal]]
+figure = "die_area_um2"
+max = 33091
