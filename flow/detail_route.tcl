@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------------
-# detail_route.tcl  Detailed route on M1 to M7
+# detail_route.tcl  Detailed route on M2 to M7
 # ----------------------------------------------------------------------------
 
 source [file join [file dirname [info script]] load.tcl]
@@ -17,7 +17,10 @@ if {![grt::have_routes]} {
 # ============================================================================
 
 set drc_report [file join $build_dir 5_2_route_drc.rpt]
-set_routing_layers -signal M1-M7
+# M1 carries pin shapes only. A router wire on M1 across a cell's pin widens
+# the M1 around the cell's own V0 (V0.M1.AUX.3 in run 11, OR2x2 at 80.69,
+# 35.51 um), so routing starts on M2 as at global route.
+set_routing_layers -signal $signal_layers
 # Access points come from flow/macro_access.py
 detailed_route -no_pin_access -output_drc $drc_report -drc_report_iter_step 5 -verbose 1
 

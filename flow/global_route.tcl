@@ -40,6 +40,7 @@ report_stage_timing 5_1_grt_initial
 # slew and capacitance limits.
 set electrical_margin 20
 
+set_max_fanout $max_fanout [current_design]
 repair_design -slew_margin $electrical_margin -cap_margin $electrical_margin
 global_route -start_incremental
 detailed_placement -max_displacement $detail_max_displacement

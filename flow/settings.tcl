@@ -116,6 +116,11 @@ set place_density            0.62
 set timing_reweight_overflow {30}
 set detail_max_displacement  {40 20}
 
+# The kit's Liberty sets no fanout limit. Run 11 left nets of 83 and 86
+# loads, whose extracted via-rich trees (6.9 kOhm) broke the slew limit at FF
+# by 12 ps, so repair splits every net above this fanout.
+set max_fanout               32
+
 # ============================================================================
 # Corners and cell use
 # ============================================================================
@@ -141,9 +146,10 @@ set gate_delay_buffer     BUFx2_ASAP7_75t_L
 set gate_delay_step       15.0
 set gate_delay_rounds     12
 
-# Margins of timing repair, in ps
+# Margins of timing repair, in ps. Hold into the data macros' write data
+# came out 1.4 ps above zero at FF after extraction with a margin of 15 (run 11).
 set setup_margin 0
-set hold_margin  15
+set hold_margin  25
 
 # ============================================================================
 # Routing
