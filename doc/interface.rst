@@ -85,7 +85,7 @@ dest[23:16]. Its cache tag is dest[23:8] and its group is dest[23:16].
 
 Every accepted request gets exactly one descriptor, unless a core reset
 intervenes (section 8). Descriptors are written in commit order and leave in
-that order. Table 3 gives the common fields and Table 4 the open descriptor.
+that order. Table 3 gives the fields common to every descriptor.
 
 .. table:: Table 3. Common descriptor fields
 
@@ -97,6 +97,8 @@ that order. Table 3 gives the common fields and Table 4 the open descriptor.
    249:241  id       connection ID (open: the ID given; close: the ID named)
    240:221  tag      the request's tag
    ======== ======== ===========================================================
+
+Table 4 gives the rest of an open descriptor with status ok.
 
 .. table:: Table 4. Open descriptor, status ok
 
@@ -113,7 +115,7 @@ that order. Table 3 gives the common fields and Table 4 the open descriptor.
 Each kept path is 42 bits: egress port in bits 41:36, entropy label in bits 35:16
 and sequence length in bits 15:0, relative to the path's base 42i. Kept paths
 are packed from slot 0 in the order of their index in the route entry. Unused
-slots are zero.
+slots are zero. Table 5 gives the rest of a close descriptor with status ok.
 
 .. table:: Table 5. Close descriptor, status ok
 
@@ -129,7 +131,7 @@ slots are zero.
 
 A descriptor with a status other than ok carries only type, status, id and tag.
 Its id is zero for an open and for an unknown opcode, and the named ID for a
-close. All other bits are zero.
+close. All other bits are zero. Table 6 lists the status codes.
 
 .. table:: Table 6. Status codes
 
@@ -245,7 +247,7 @@ ports) into the connection table. An open that ends otherwise returns its ID.
 Every message is one or more 32-bit words. The first word carries the opcode in
 bits 31:28, which gives the message's length. On cpin the block frames messages
 by that length. After either reset the next word in each direction is a first
-word. Table 7 lists the cpin messages and Table 8 the cpout messages.
+word. Table 7 lists the cpin messages.
 
 .. table:: Table 7. cpin messages
 
@@ -261,9 +263,9 @@ word. Table 7 lists the cpin messages and Table 8 the cpout messages.
    ====== ============ ===== ======================================================================
 
 Words 2 to 5 of FILL and UPDATE are paths 0 to 3 of the route entry, in the
-format of Table 9.
+format of Table 8.
 
-.. table:: Table 9. Path word
+.. table:: Table 8. Path word
 
    ======== ========= ======================================================
    Bits     Field     Meaning
@@ -274,7 +276,9 @@ format of Table 9.
    4:0      weight    weight, 0 to 31
    ======== ========= ======================================================
 
-.. table:: Table 8. cpout messages
+Table 9 lists the cpout messages.
+
+.. table:: Table 9. cpout messages
 
    ====== ============ ===== ======================================================================
    Code   Message      Words First word
@@ -283,6 +287,8 @@ format of Table 9.
    9      CFG_DATA     2     [7:0] address; second word is the data
    10     EVENT        1     [27:24] event code (Table 10), [23:0] argument
    ====== ============ ===== ======================================================================
+
+EVENT carries one of the event codes of Table 10.
 
 .. table:: Table 10. Event codes
 
@@ -427,7 +433,7 @@ while both domains are in reset, so a reset of one domain alone loses no whole
 message.
 
 A cpin message is finished, and leaves the crossing FIFO, when it has taken
-effect. Table 11a gives the point for each message. A FILL, UPDATE or
+effect. Table 12 gives the point for each message. A FILL, UPDATE or
 INVALIDATE that is applied again after a core reset has the effect of one
 application, because the sweep has cleared the cache and every version. A cpout
 message leaves its crossing FIFO when its last word is transferred on cpout.
@@ -436,7 +442,7 @@ can wait for every answer. A reset of both domains together clears both FIFOs,
 and every cpin message not yet finished and every CFG_DATA not yet transferred
 is lost.
 
-.. table:: Table 11a. Point at which a cpin message is finished
+.. table:: Table 12. Point at which a cpin message is finished
 
    ===================== ===================================================
    Message               Finished when
@@ -464,12 +470,12 @@ both clocks running.
 9 Configuration registers
 =========================
 
-Table 12 lists the registers. They are read and written with CFG_READ and
+Table 13 lists the registers. They are read and written with CFG_READ and
 CFG_WRITE and return to their reset values at a core reset. A write takes
 effect for operations that start after the update engine has taken its last
 word.
 
-.. table:: Table 12. Configuration registers
+.. table:: Table 13. Configuration registers
 
    ======= ================ ======= ======== ====================================================
    Address Name             Bits    Reset    Function

@@ -209,15 +209,15 @@ scenario is tests/cases/protocol/cfg_data_core_reset_write.txt.
 4.5 Where the fixes stand
 -------------------------
 
-The fixes of 4.1 to 4.4 are in the interface specification (section 8, Tables
-11 and 11a) and in the RTL. The cpin crossing FIFO keeps a message until the
-update engine releases it at the point of Table 11a, and a core reset rewinds
-its reader to the first word of that message. The cpout crossing FIFO releases
-a message when its last word is transferred, and a control-plane reset rewinds
-its reader in the same way. Both FIFOs return released words to the writer one
-per cycle, so the crossing pointer stays a Gray code. The write side of each
-FIFO already discarded an unfinished message at its own reset (4.4), and the
-clk_cp side already sent EVENT cp_reset itself (4.3).
+The fixes of 4.1 to 4.4 are in the interface specification (section 8, Tables 11
+and 12) and in the RTL. The cpin crossing FIFO keeps a message until the update
+engine releases it at the point that Table 12 of that specification gives, and a
+core reset rewinds its reader to the first word of that message. The cpout
+crossing FIFO releases a message when its last word is transferred, and a
+control-plane reset rewinds its reader in the same way. Both FIFOs return
+released words to the writer one per cycle, so the crossing pointer stays a Gray
+code. The write side of each FIFO already discarded an unfinished message at its
+own reset (4.4), and the clk_cp side already sent EVENT cp_reset itself (4.3).
 
 4.6 Pipeline
 ------------

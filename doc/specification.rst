@@ -225,12 +225,12 @@ workload run meets 0.75 with margin. Within that range it is set after trial
 synthesis so that the placed instance count comes nearest 48,000. Logic is never
 added to reach that count. The measured figures are kept in the run records.
 
-Table 6a gives the workload figure measured at three depths. Every depth from 16
+Table 7 gives the workload figure measured at three depths. Every depth from 16
 to 32 meets 0.75 with margin, and the smallest gives the count nearest 48,000,
 so P is 16. The placed count stays well above 48,000 even at that depth, so the
 planned size is corrected to the measured count in the run records.
 
-.. table:: Table 6a. Workload figure by pending-table depth
+.. table:: Table 7. Workload figure by pending-table depth
 
    ====== ================ ==========================================
    P      req_per_cycle    Run
@@ -245,78 +245,82 @@ planned size is corrected to the measured count in the run records.
 
 The block is a strip of about 5:1 between the transport engine to the north and
 the control-plane complex to the south. The 256x128 macro is 84 um tall, taller
-than the strip can be, so every macro is rotated by 90 degrees. Table 7 derives
-the first outline.
+than the strip can be, so every macro is rotated by 90 degrees. Table 8 derives
+the first outline from the estimated cell area and gives the outline fixed at
+RTL freeze (section 14), where the synthesized cell area replaces the estimate.
+Both are rounded to the row and site grid, and the die adds 1.08 um on every
+side for the pins.
 
-.. table:: Table 7. Outline
+.. table:: Table 8. Outline
 
-   ============================================== ================
-   Item                                           Value
-   ============================================== ================
-   macros (5 x 1,404.5 + 2 x 702.2 + 351.1)       8,778 um2
-   standard cells, estimated                      about 6,000 um2
-   utilization, macros included                   52%
-   core area ((8,778 + 6,000) / 0.52)             about 28,400 um2
-   core at 5:1                                    about 377 x 75 um
-   ============================================== ================
-
-The cell area of the trial synthesis replaces the estimate, and the die is fixed
-at RTL freeze. Both are rounded to the row and site grid. At RTL freeze
-(section 14) the synthesized cells take 7,887.6 um2, which gives a core of
-398.358 x 80.460 um (32,051.9 um2, 4.95:1) and a die of 400.518 x 82.620 um.
+   ============================================== ================== ======================
+   Item                                           First outline      At RTL freeze
+   ============================================== ================== ======================
+   macros (5 x 1,404.5 + 2 x 702.2 + 351.1)       8,778 um2          8,778 um2
+   standard cells                                 about 6,000 um2    7,887.6 um2
+   utilization, macros included                   52%                52%
+   core area (macros and cells over 0.52)         about 28,400 um2   32,051.9 um2
+   core                                           about 377 x 75 um  398.358 x 80.460 um
+   die                                            \-                 400.518 x 82.620 um
+   aspect ratio of the die                        \-                 4.85 : 1
+   ============================================== ================== ======================
 
 The macros sit in two rows, flush with the north and south core edges, with
-their pin edges toward the channel between them. Table 8 gives their placement
-for a 377 um core, with x measured from the west core edge.
+their pin edges toward the channel between them. The flow finds them by
+instance name and computes their places from the outline. Table 9 gives the
+placement in run 11's final database, in um from the die's south-west corner.
 
-.. table:: Table 8. Macro placement
+.. table:: Table 9. Macro placement (run 11)
 
-   ============== ====== ===== ============ =====================================================
-   Macro          Orient Row   x (um)       Rule
-   ============== ====== ===== ============ =====================================================
-   data way 0     R90    north 20.5         four ways 0.5 um apart, centred on the strip
-   data way 1     R90    north 104.5        boundary of ways 1 and 2 on the midpoint
-   data way 2     R90    north 188.5
-   data way 3     R90    north 272.5
-   tag            R270   south 146.5        centred on the midpoint
-   generation     R270   south 230.5        0.5 um east of the tag macro
-   connection 0   R270   south 293          0.5 um west of connection 1
-   connection 1   R270   south 335          flush with the east edge
-   ============== ====== ===== ============ =====================================================
+   ============ ==================================== ====== ================== ================ ==============================================
+   Macro        Instance                             Orient x (um)             y (um)           Rule
+   ============ ==================================== ====== ================== ================ ==============================================
+   data way 0   u_cache.u_data_sram0.u_macro         R90    31.512 to 115.512  64.820 to 81.540 four ways 0.528 um apart, centred on the core
+   data way 1   u_cache.u_data_sram1.u_macro         R90    116.040 to 200.040 64.820 to 81.540 boundary of ways 1 and 2 at x = 200.30
+   data way 2   u_cache.u_data_sram2.u_macro         R90    200.568 to 284.568 64.820 to 81.540
+   data way 3   u_cache.u_data_sram3.u_macro         R90    285.096 to 369.096 64.820 to 81.540
+   tag          u_cache.u_tag_sram.u_macro           R270   137.040 to 221.040 1.080 to 17.800  tag and generation centred under that boundary
+   generation   u_cache.u_gen_sram.u_macro           R270   221.568 to 263.568 1.080 to 9.440   0.528 um east of the tag macro
+   connection 0 u_commit.u_conn.u_conn_sram0.u_macro R270   314.880 to 356.880 1.080 to 17.800  0.528 um west of connection 1
+   connection 1 u_commit.u_conn.u_conn_sram1.u_macro R270   357.408 to 399.408 1.080 to 17.800  at the east core edge
+   ============ ==================================== ====== ================== ================ ==============================================
 
-The tag and generation macros lie under the boundary of ways 1 and 2, so the hit
-check is local and the way-hit broadcast reaches either end across half the
-length. The request input, issue logic and pending table fill the west third of
-the channel, the way-select OR tree its centre, and path selection, allocation
-and the descriptor FIFO its east third. The bridge and update engine sit west of
-the tag macro, and the health registers between the generation and connection
-macros.
+The tag and generation macros lie under the boundary of ways 1 and 2, which is
+0.04 um from the middle of the core, so the hit check is local and the way-hit
+broadcast reaches either end across half the length. The north row leaves
+30.4 um at each end. The units are not fenced, and the placer puts them by
+timing. In run 11 the median x of each unit's registers is 97 to 113 um for the
+request input, issue logic and pending table, 63 um for the bridge and 94 um
+for the update engine (both west of the tag macro), 186 to 196 um for path
+selection and the sequence split, and 270 to 319 um for the ID allocator, the
+descriptor FIFO and the commit logic.
 
 A gap in a macro row must be at least 14 um wide or closed by a hard placement
 blockage, because shorter rows get no tap cells. Neighbouring macros of a row
-stand 0.5 um apart (after alignment of their pins to the M5 tracks, 0.528 um),
-closed by such a blockage: each macro's first read-data pin lies 48 nm from
-its edge, and with abutting macros the wire on it came within M4 spacing of
-the next macro. The x positions of Table 8 are those of the first outline;
-the flow computes them from the outline of the day. The north row leaves 20.5 um at
-each end, which holds for a core of 364 um or more. The generation macro is half
-as tall as its neighbours, and the 42 um rows above it keep their own tap cells.
-Room for hold buffers is left beside every macro's pin edge.
+stand 0.5 um apart (0.528 um after alignment of their pins to the M5 tracks),
+closed by such a blockage. Each macro's first read-data pin lies 48 nm from its
+edge, and with abutting macros the wire on it came within M4 spacing of the
+next macro. The generation macro is half as tall as its neighbours, and the
+42 um rows above it keep their own tap cells. Room for hold buffers is left
+beside every macro's pin edge.
 
-Table 9 gives the pin edges. Pins on the north and south edges are on M5, and
-pins on the west edge are on M4.
+Table 10 gives the pin edges and the span of each interface in run 11, in um
+from the die's south-west corner (x on the north and south edges, y on the west
+edge). Pins on the north and south edges are on M5, and pins on the west edge
+are on M4. The pin of each port is listed in the Coronet-CE integration notes,
+section 3.
 
-.. table:: Table 9. Pin edges
+.. table:: Table 10. Pin edges
 
-   ================================= ======= ===========================================
-   Interface                         Edge    Position
-   ================================= ======= ===========================================
-   transport request (req\_)         north   west half
-   open descriptor (desc\_)          north   east half
-   control-plane in and out          south   west end
-   port health (health\_)            south   between generation and connection macros
-   clocks, resets, scan              west    whole edge
-   ================================= ======= ===========================================
+   ========================= ===== ============== ===================================
+   Interface                 Edge  Span (um)      Position
+   ========================= ===== ============== ===================================
+   transport request (req\_) north 17.3 to 182.9  west half
+   open descriptor (desc\_)  north 208.6 to 392.2 east half
+   control-plane in and out  south 16.8 to 119.4  west end
+   port health (health\_)    south 168.7 to 231.8 under the tag and generation macros
+   clocks, resets, scan      west  19.5 to 63.1   middle of the edge
+   ========================= ===== ============== ===================================
 
 Every port is registered next to its pin. Where a macro lies under the pin, the
 register is placed at the macro's channel edge.
@@ -325,10 +329,10 @@ register is placed at the macro's channel edge.
 ============
 
 No layer lies above M7, so the grid shares M6 and M7 with signal routing. Table
-10 lists the grid by layer. The track share is the part of a layer's routing
+11 lists the grid by layer. The track share is the part of a layer's routing
 tracks that supply wires cover.
 
-.. table:: Table 10. Power grid
+.. table:: Table 11. Power grid
 
    ======= ============ ================================================ ========== ========
    Layer   Direction    Use                                              Limit      Aim
@@ -351,32 +355,73 @@ cells' activity from the workload run.
 9 Clock structure
 =================
 
-clk_core enters at the west edge and is carried, unloaded, to the midpoint of the
-strip. From there a balanced tree with equal-length branches runs to the quarter
-points and then to the eighth points, where it feeds the leaf clusters. Every
-branch from the midpoint to an eighth point is about 141 um long, so a register
-at either end sees the same insertion as one at the centre. The targets are
-about 300 ps of insertion and 30 ps of skew among the port registers, which must
-lie within 5% of the period (56 ps) of their mean arrival.
+clk_core enters at the west edge (y = 41.3 um) and is carried, unloaded, toward
+the middle of the strip, where a single buffer drives every register of the
+clock. The port registers lie along the whole length, and a tree that starts at
+the west edge does not meet their window. Buffered wire costs about 0.5 ps per
+um at SS (estimate), so the two ends of the 398 um core would differ by about
+200 ps, and the request registers in the west half and the descriptor
+registers in the east half would lie about 100 ps either side of their mean,
+against 56 ps (5% of the period).
 
-A trunk buffered from the west edge does not meet that window. Buffered wire
-costs about 0.5 ps per um at SS (estimate), so the two ends of the 377 um strip
-would differ by about 190 ps. The request registers in the west half and the
-descriptor registers in the east half would then lie about 95 ps either side of
-their mean, against 56 ps.
+From the middle the tool's tree builder makes an H-tree over the registers,
+clustered in groups of up to 20 sinks within 40 um, on M5 wire. Clock gates hang
+on a shallower tree of their own, and each gate whose registers arrive early is
+delayed by buffers ahead of it until they meet the mean of the ungated
+registers (385.4 ps at SS in run 10's clock-tree stage). A sink more than 15 um
+from its leaf driver moves to a copy of that driver placed among such sinks.
+The SRAM clock pins are taken off the tree builder's macro tree and joined to
+the nearest leaf of the register tree, so each macro is clocked with its
+capture registers. No clock gate drives a port register. clk_cp has its own
+small tree at the south-west, beside its ports.
 
-The SRAM clock pins are on the register tree, so each macro is clocked with its
-capture registers. No clock gate drives a port register. clk_cp has a small local
-tree at the south-west, beside its ports.
+Table 12 gives the tree as built. The trunk buffers were placed 50 um apart
+and stand at x = 49.7, 99.7, 149.8 and 179.8 um after legalization. The
+structure is from the clock-tree log of run 10, and the cell counts are from
+run 11's final database.
+
+.. table:: Table 12. Clock tree (run 11)
+
+   =============== ==================================================================
+   Part            Structure
+   =============== ==================================================================
+   clk_core trunk  4 BUFx12 from the west pin toward the middle, unloaded
+   register tree   6,186 sinks in 310 clusters, 5 levels of branching, 6 buffers deep
+   leaf drivers    BUFx12 throughout (460 raised from smaller buffers)
+   far sinks       1,218 sinks over 15 um from their driver moved to 330 copies of it
+   clock gates     32 ICGx1 on a tree of their own from a BUFx12 near the middle
+   gate delays     39 BUFx2 ahead of the gates whose registers arrived early
+   SRAM clock pins nearest leaf of the register tree, 3.3 to 55.6 um from its driver
+   clk_cp tree     658 sinks in 33 clusters, 3 buffers deep, at the south-west
+   clock cells     1,174 BUFx12, 39 BUFx2, 32 ICGx1
+   =============== ==================================================================
+
+The target was about 300 ps of insertion and 30 ps of skew among the port
+registers, which must lie within 56 ps of the mean arrival of all registers.
+Table 13 gives the arrivals of run 11's final design (6_final_clock.rpt, with
+extracted parasitics). The insertion is about 386 ps at SS, and the port
+registers lie within 28.7 ps of the mean. The run-11 sign-off measured 35.3 ps
+at SS over its own set of 492 port registers, against the same 56 ps.
+
+.. table:: Table 13. Clock arrival at the registers (run 11, ps)
+
+   ======== ====== ========= ===== ===== ===== ============== ======================
+   Clock    Corner Registers Min   Mean  Max   Port registers Farthest port register
+   ======== ====== ========= ===== ===== ===== ============== ======================
+   clk_core SS     10,270    349.0 386.1 469.2 362.1 to 414.9 28.7
+   clk_core FF     10,270    206.6 237.7 300.5 220.8 to 266.9 29.2
+   clk_cp   SS     658       123.8 132.0 140.1 124.5 to 137.5 7.6
+   clk_cp   FF     658       74.6  80.8  87.1  75.7 to 85.5   5.1
+   ======== ====== ========= ===== ===== ===== ============== ======================
 
 10 Timing budgets
 =================
 
-The hit check is fixed to one cycle right after the macros' access. Table 11
+The hit check is fixed to one cycle right after the macros' access. Table 14
 gives its budget at SS. The figures that rest on the macros' abstract,
 typical-only Liberty are estimates.
 
-.. table:: Table 11. Hit-check cycle at SS
+.. table:: Table 14. Hit-check cycle at SS
 
    =============================================== ==========
    Item                                            ps
@@ -407,9 +452,9 @@ left beside the pin edges.
 ===============
 
 Port budgets count from the mean clock arrival at the port registers, and every
-minimum delay is 0. Table 12 gives the maximum delays.
+minimum delay is 0. Table 15 gives the maximum delays.
 
-.. table:: Table 12. Port budgets
+.. table:: Table 15. Port budgets
 
    =================== ================================ ========= ======= ========= =========
    Interface           Ports                            Clock     Mode    Input     Output
@@ -443,9 +488,9 @@ can go metastable.
 13 Sign-off names
 =================
 
-Table 13 gives the names that the sign-off configuration and the testbench use.
+Table 16 gives the names that the sign-off configuration and the testbench use.
 
-.. table:: Table 13. Sign-off names
+.. table:: Table 16. Sign-off names
 
    ================ ===================================================================
    Item             Name
@@ -463,8 +508,8 @@ Table 13 gives the names that the sign-off configuration and the testbench use.
 
 The RTL is frozen as of commit 25a6ece, the last change to rtl/, declared once
 the whole sign-off command had run in both modes on a routed design built from
-it (runs 10 and 11, runs/signoff_run11.rst). The outline that the frozen RTL gives at 52%
-starting utilization is recorded in runs/outline.rst and section 7. A later
-change to rtl/ needs a reason from a report, a review finding or a failing
+it (runs 10 and 11, recorded in "Routed design and whole sign-off run"). The
+outline that the frozen RTL gives at 52% starting utilization is recorded in
+"Outline at RTL freeze" and in section 7. A later change to rtl/ needs a reason from a report, a review finding or a failing
 test, named in its commit message and in the review table. Coverage (90% of
 lines and branches) runs in CI with the bench and mutants.
