@@ -74,7 +74,7 @@
       "+test=backpressure",
       "+test=core_reset",
       "+test=cp_reset",
-      "+test=both_resets",
+      "+test=both_resets,reset_crossings",
       "+test=config",
       "+test=ids",
       "+test=paths"

@@ -12,8 +12,10 @@ SCAN_NETLIST      ?=
 CHAIN_REPORT      ?= $(CHECK_STAGE)/2_3_scan_chains.rpt
 FOURSTATE_RTL     ?= rtl
 FOURSTATE_NETLIST ?=
+RESET_RTL         ?= rtl
+RESET_SEEDS       ?= 1 2 3 4 5 6
 
-.PHONY: check-vt fourstate scan-flush checks checks-bad
+.PHONY: check-vt fourstate scan-flush checks checks-bad reset-random
 
 checks: check-vt fourstate scan-flush
 
@@ -30,6 +32,10 @@ fourstate: $(FOURSTATE_NETLIST)
 scan-flush: $(if $(SCAN_NETLIST),$(SCAN_NETLIST),$(SCAN_DATABASE)) $(CHAIN_REPORT)
 	NETLIST=$(SCAN_NETLIST) DATABASE=$(SCAN_DATABASE) CHAIN_REPORT=$(CHAIN_REPORT) \
 	    scripts/scan_flush.sh $(CHECK_BUILD)/scan_flush
+
+# Reset tests of the bench from random register and memory contents
+reset-random:
+	RTL_DIR=$(RESET_RTL) SEEDS="$(RESET_SEEDS)" scripts/reset_random.sh $(CHECK_BUILD)/reset_random
 
 # ============================================================================
 # Bad inputs
@@ -53,3 +59,16 @@ checks-bad: $(VT_DATABASE) $(SCAN_DATABASE) $(CHAIN_REPORT)
 	SOURCE=$(SCAN_DATABASE) TARGET=$(CASES)/scan_swapped.v $(CHECK_OPENROAD) tests/cases/scan_swapped_links.tcl
 	$(call expect_failure,scan_flush,NETLIST=$(CASES)/scan_swapped.v CHAIN_REPORT=$(CHAIN_REPORT) scripts/scan_flush.sh $(CASES)/scan_flush,chains do not flush as reported)
 	@echo "checks-bad: 3 checks failed on their bad inputs"
+
+# ============================================================================
+# Floorplan picture
+# ============================================================================
+
+PICTURE_DATABASE ?= $(CHECK_STAGE)/6_final.odb
+
+.PHONY: floorplan-picture
+
+floorplan-picture: $(PICTURE_DATABASE)
+	mkdir -p $(CHECK_BUILD)
+	DATABASE=$(PICTURE_DATABASE) BOXES=$(CHECK_BUILD)/floorplan_boxes.txt $(CHECK_OPENROAD) scripts/floorplan_boxes.tcl
+	$(PYTHON_EXE) scripts/floorplan_picture.py $(CHECK_BUILD)/floorplan_boxes.txt runs/floorplan.png 1600

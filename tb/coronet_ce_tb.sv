@@ -64,20 +64,40 @@ module coronet_ce_tb;
   localparam real RESET_MINIMUM  = 40.0;
   localparam real WATCHDOG_NS    = 1_500_000.0;
 
+  string       test_list;
+  string       test_names[$];
   string       test_name;
   int          seed;
   real         core_period;
+  real         reset_ns;
+  real         power_up_ns;
   ce_ref_model model;
 
+  // +test takes one test or several separated by commas, run in that order
   initial begin
     string text;
+    int    start;
     core_period = 1.111;
     if ($value$plusargs("period_ns=%s", text))
       core_period = text.atoreal();
-    if (!$value$plusargs("test=%s", test_name))
-      test_name = "latency";
+    if (!$value$plusargs("test=%s", test_list))
+      test_list = "latency";
+    start = 0;
+    for (int i = 0; i <= test_list.len(); i++)
+      if (i == test_list.len() || test_list[i] == ",") begin
+        test_names.push_back(test_list.substr(start, i - 1));
+        start = i + 1;
+      end
     if (!$value$plusargs("seed=%d", seed))
       seed = 1;
+
+    // +reset_ns sets the length of every reset, the power-up one included
+    reset_ns    = RESET_MINIMUM;
+    power_up_ns = 100.0;
+    if ($value$plusargs("reset_ns=%s", text)) begin
+      reset_ns    = text.atoreal();
+      power_up_ns = reset_ns;
+    end
     model = new(core_period);
   end
 
@@ -259,6 +279,11 @@ module coronet_ce_tb;
     bit [23:0] dest;
   } answer_t;
 
+  typedef struct {
+    bit [31:0] first;
+    bit [31:0] data;
+  } received_t;
+
   message_t    fm_queue[$];
   message_t    fm_current;
   bit          fm_active = 0;
@@ -281,6 +306,8 @@ module coronet_ce_tb;
   message_t    fm_accepted[$];
   message_t    fm_cut[$];
   bit [31:0]   cpout_log[$];
+  received_t   cpout_received[$];
+  int          cpin_words = 0;
   longint      cp_edge = 0;
   int          fm_rx_index = 0;
   bit [31:0]   fm_rx_first = '0;
@@ -423,11 +450,13 @@ module coronet_ce_tb;
         if (fm_rx_index == 1) begin
           fm_rx_index = 0;
           model.cpout_message(fm_rx_first, word, t_now);
+          cpout_received.push_back(received_t'{fm_rx_first, word});
         end else if (word[31:28] == CPOUT_CFG_DATA) begin
           fm_rx_first = word;
           fm_rx_index = 1;
         end else begin
           model.cpout_message(word, 0, t_now);
+          cpout_received.push_back(received_t'{word, 32'd0});
           if (word[31:28] == CPOUT_LOOKUP)
             fm_lookup(word[23:0]);
         end
@@ -446,6 +475,7 @@ module coronet_ce_tb;
         if (fm_index == 0)
           fm_current.t_first = t_now;
         fm_index++;
+        cpin_words++;
         if (fm_index == fm_length) begin
           fm_current.t_last = t_now;
           model.cpin_accepted(fm_current);
@@ -1092,7 +1122,7 @@ module coronet_ce_tb;
     core_cycles(100);
     fm_send(cfg_read_message(REG_STATUS));
     settle();
-    core_reset_pulse(RESET_MINIMUM);
+    core_reset_pulse(reset_ns);
     wait (core_wait_ready == 0);
     fm_send(cfg_read_message(REG_STATUS));
     settle();
@@ -1248,7 +1278,7 @@ module coronet_ce_tb;
     int       missed;
     int       tags[$];
 
-    core_reset_pulse(RESET_MINIMUM);
+    core_reset_pulse(reset_ns);
     wait (core_wait_ready == 0);
     foreach (state[set])
       state[set] = '0;
@@ -1305,6 +1335,8 @@ module coronet_ce_tb;
     int        previous;
     int        mixed;
     int        invalidate_mixed;
+    int        first_stale;
+    int        last_stale;
     bit [23:0] dest;
     bit [23:0] dead_dests[$];
     bit [23:0] set_dests[5];
@@ -1416,6 +1448,53 @@ module coronet_ce_tb;
     $display("INVALIDATE racing a full pending table: %0d of 60 opens busy", busy);
     if (busy == 0)
       model.error("no open was busy after an INVALIDATE with the pending table full");
+
+    // A miss at S4 and a stale open at S7 meet on the last free entry. The miss
+    // takes it and the stale open ends busy. With the table full, the busy opens
+    // of a stream mark the ones that go stale, and a single miss is then placed
+    // at each point from just before the first to just after the last of them.
+    dest = hot(43);
+    race_stream(dest, 40, update_message(dest, 12, random_route(4)), 0, tags);
+    first_stale = -1;
+    last_stale  = -1;
+    foreach (tags[i])
+      if (status_of(tags[i]) == ST_BUSY) begin
+        if (first_stale < 0)
+          first_stale = i;
+        last_stale = i;
+      end
+    if (first_stale < 0)
+      model.error("bench: no open of the stream went stale");
+    fm_dead[dead_dests[0]] = 0;
+    fm_send(fill_message(dead_dests[0], random_route(4)));
+    settle();
+    busy = 0;
+    for (int round = 0; round < 16 && first_stale - 1 + round <= last_stale + 3; round++) begin
+      int position;
+      position = first_stale - 1 + round;
+      dest     = hot(48 + round);
+      tags.delete();
+      for (int i = 0; i < 40; i++) begin
+        if (i == position)
+          tags.push_back(open_request(spare_dest(8'h43, position), 16'(i)));
+        else
+          tags.push_back(open_request(dest, 16'(i)));
+        if (i == 0)
+          fm_send(update_message(dest, 12, random_route(4)));
+        core_cycles(1);
+      end
+      foreach (tags[i])
+        wait_result(tags[i]);
+      foreach (tags[i])
+        if (i != position && status_of(tags[i]) == ST_BUSY)
+          busy++;
+      close_all();
+    end
+    $display("UPDATE racing one miss for the last pending entry: stale opens %0d to %0d, %0d of them busy",
+             first_stale, last_stale, busy);
+    if (busy == 0)
+      model.error("no stale open found the last pending entry taken");
+
     foreach (dead_dests[i]) begin
       fm_dead[dead_dests[i]] = 0;
       fm_send(fill_message(dead_dests[i], random_route(4)));
@@ -1651,7 +1730,7 @@ module coronet_ce_tb;
     for (int round = 0; round < 3; round++) begin
       core_cycles($urandom_range(3000, 1500));
       #($urandom_range(1110) / 1000.0);
-      core_reset_pulse(RESET_MINIMUM);
+      core_reset_pulse(reset_ns);
       traffic_forget_connections();
       if (!req_presented)
         model.error("bench: no request was waiting when the core reset ended");
@@ -1680,7 +1759,7 @@ module coronet_ce_tb;
       fm_send(fill_message(poison_dest, poison_route(8'h70 + 8'(word))), 1);
       wait_cpin_words(poison_dest, word);
       #0.2;
-      core_reset_pulse(RESET_MINIMUM);
+      core_reset_pulse(reset_ns);
       fm_send(invalidate_message(check_dest[23:16], 6 + word));
       fm_send(fill_message(check_dest, random_route(4)));
       wait (core_wait_ready == 0);
@@ -1708,7 +1787,7 @@ module coronet_ce_tb;
       end
       #0.3;
       words_before = cpout_log.size();
-      core_reset_pulse(RESET_MINIMUM);
+      core_reset_pulse(reset_ns);
       cp_cycles(10);
       fm_ready_low = 0;
       wait (core_wait_ready == 0);
@@ -1737,7 +1816,7 @@ module coronet_ce_tb;
         @(posedge clk_core);
       core_cycles(delay);
       #0.3;
-      core_reset_pulse(RESET_MINIMUM);
+      core_reset_pulse(reset_ns);
       wait (core_wait_ready == 0);
       cp_cycles(60);
       cpout_messages_since(words_before, firsts, datas);
@@ -1778,7 +1857,7 @@ module coronet_ce_tb;
     fm_send(fill_message(check_dest, new_route));
     fm_send(fill_message(check_dest, new_route));
     settle();
-    core_reset_pulse(RESET_MINIMUM);
+    core_reset_pulse(reset_ns);
     wait (core_wait_ready == 0);
     foreach (sweep_checks[i]) begin
       sweep_checks[i] = {check_dest[23:8], check_dest[7:0] + 8'(i)};
@@ -1804,7 +1883,7 @@ module coronet_ce_tb;
       fm_send(cfg_read_message(REG_LOOKUP_RETRIES));
       fm_idle();
       core_cycles(100);
-      core_reset_pulse(RESET_MINIMUM);
+      core_reset_pulse(reset_ns);
       wait (core_wait_ready == 0);
       fm_ready_low = 0;
       cp_cycles(100);
@@ -1835,7 +1914,7 @@ module coronet_ce_tb;
     close_all();
     fm_pause = 1;
     fm_send(update_message(check_dest, 13, new_route));
-    core_reset_pulse(RESET_MINIMUM);
+    core_reset_pulse(reset_ns);
     fm_pause  = 0;
     first_tag = open_request(check_dest, 16'h0201);
     wait_result(first_tag, 2000);
@@ -1878,7 +1957,7 @@ module coronet_ce_tb;
     for (int round = 0; round < 3; round++) begin
       core_cycles($urandom_range(2500, 1200));
       #($urandom_range(2499) / 1000.0);
-      cp_reset_pulse(RESET_MINIMUM);
+      cp_reset_pulse(reset_ns);
     end
     core_cycles(1500);
     traffic_stop();
@@ -1899,7 +1978,7 @@ module coronet_ce_tb;
         @(posedge clk_cp);
       cp_cycles(delay);
       #0.3;
-      cp_reset_pulse(RESET_MINIMUM);
+      cp_reset_pulse(reset_ns);
       settle();
       for (int i = 0; i < 8; i++) begin
         versions[i]++;
@@ -1922,7 +2001,7 @@ module coronet_ce_tb;
       @(posedge clk_cp);
       cp_cycles(delay);
       #0.3;
-      cp_reset_pulse(RESET_MINIMUM);
+      cp_reset_pulse(reset_ns);
       // Far inside the lookup time-out, so only a resent lookup can complete it
       wait_result(tag, 700);
       expect_status(tag, ST_OK, "miss whose LOOKUP crossed during a control-plane reset");
@@ -1939,7 +2018,7 @@ module coronet_ce_tb;
       wait_cpin_words(poison_dest, word);
       #0.2;
       cut_before = fm_cut.size();
-      cp_reset_pulse(RESET_MINIMUM);
+      cp_reset_pulse(reset_ns);
       settle();
       if (word < 5 && !(fm_cut.size() == cut_before + 1 && fm_cut[$].dest == poison_dest))
         model.error("bench: the FILL was not cut where intended");
@@ -1968,7 +2047,7 @@ module coronet_ce_tb;
       if (taken && (cpout_log.size() == 0 || cpout_log[$][31:28] != CPOUT_CFG_DATA))
         model.error("bench: the first word of the CFG_DATA was not taken before the reset");
       words_before = cpout_log.size();
-      cp_reset_pulse(RESET_MINIMUM);
+      cp_reset_pulse(reset_ns);
       fm_ready_low = 0;
       cp_cycles(40);
       cpout_messages_since(words_before, firsts, datas);
@@ -1990,7 +2069,7 @@ module coronet_ce_tb;
       tags.push_back(open_request(queued_dests[i], 16'h0600));
     core_cycles(40);
     #0.3;
-    cp_reset_pulse(RESET_MINIMUM);
+    cp_reset_pulse(reset_ns);
     fm_ready_low = 0;
     requests_done();
     foreach (tags[i])
@@ -2024,7 +2103,7 @@ module coronet_ce_tb;
     for (int round = 0; round < 4; round++) begin
       core_cycles($urandom_range(2500, 800));
       #($urandom_range(2499) / 1000.0);
-      both_resets(core_delay[round], cp_delay[round], RESET_MINIMUM);
+      both_resets(core_delay[round], cp_delay[round], reset_ns);
       traffic_forget_connections();
       for (int i = 0; i < 64; i++)
         fm_send(fill_message(hot(i), answer_route(hot(i))));
@@ -2033,6 +2112,265 @@ module coronet_ce_tb;
     core_cycles(3000);
     traffic_stop();
     close_all();
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Each reset, alone and together, in each cycle of a crossing
+  // --------------------------------------------------------------------------
+
+  localparam int RESET_CORE = 0;
+  localparam int RESET_CP   = 1;
+  localparam int RESET_BOTH = 2;
+
+  // The sweeps run past each span until the returned FIFO pointer has crossed back
+  localparam int CROSSING_TAIL = 4;
+
+  localparam bit [31:0] EVENT_CORE_RESET_WORD = 32'hA000_0000;
+  localparam bit [31:0] EVENT_CP_RESET_WORD   = 32'hA100_0000;
+
+  function automatic string reset_kind_name(int kind);
+    case (kind)
+      RESET_CORE: return "core reset";
+      RESET_CP:   return "control-plane reset";
+      default:    return "both resets";
+    endcase
+  endfunction
+
+  task automatic reset_of_kind(int kind);
+    case (kind)
+      RESET_CORE: core_reset_pulse(reset_ns);
+      RESET_CP:   cp_reset_pulse(reset_ns);
+      default:    both_resets(0.0, 0.0, reset_ns);
+    endcase
+    if (kind != RESET_CP)
+      wait (core_wait_ready == 0);
+  endtask
+
+  // Returns just after the clk_cp edge that accepts the next cpin word
+  task automatic wait_next_cpin_word();
+    int words_before;
+    words_before = cpin_words;
+    do begin
+      @(posedge clk_cp);
+      #0.1;
+    end while (cpin_words == words_before);
+  endtask
+
+  // Returns just after the clk_core edge that accepts the request
+  task automatic wait_accepted(int tag);
+    do begin
+      @(posedge clk_core);
+      #0.1;
+    end while (!model.outstanding.exists(tag) && !model.results.exists(tag));
+  endtask
+
+  function automatic int find_received(bit [31:0] first, int from);
+    for (int i = from; i < cpout_received.size(); i++)
+      if (cpout_received[i].first == first)
+        return i;
+    return -1;
+  endfunction
+
+  task automatic wait_received(bit [31:0] first, int from, int limit = 4000);
+    int waited;
+    waited = 0;
+    while (find_received(first, from) < 0 && waited < limit) begin
+      @(posedge clk_cp);
+      waited++;
+    end
+    #0.1;
+    if (find_received(first, from) < 0)
+      model.error($sformatf("cpout message %08h not received within %0d clk_cp cycles", first, limit));
+  endtask
+
+  // A CFG_WRITE of 9 and a CFG_READ of LOOKUP_RETRIES cross cpin, and the
+  // CFG_DATA crosses back on cpout. The reset starts the given number of
+  // clk_core edges after the first cpin word. Returns the clk_core cycles from
+  // that word to the last CFG_DATA word when no reset is given.
+  task automatic cfg_crossing(int kind, int step, output int span);
+    bit [31:0] data_word;
+    bit [31:0] id_word;
+    int        received_before;
+    int        cut_before;
+    int        data_count;
+    int        data_at;
+    int        core_event_at;
+    int        cp_event_at;
+    int        id_count;
+    int        answered_first;
+    bit [31:0] value;
+    bit        write_cut;
+    real       t_origin;
+    string     where;
+
+    fm_idle();
+    data_word       = {CPOUT_CFG_DATA, 20'd0, REG_LOOKUP_RETRIES};
+    id_word         = {CPOUT_CFG_DATA, 20'd0, REG_ID};
+    received_before = cpout_received.size();
+    cut_before      = fm_cut.size();
+    span            = 0;
+    fm_send(cfg_write_message(REG_LOOKUP_RETRIES, 9));
+    fm_send(cfg_read_message(REG_LOOKUP_RETRIES));
+    wait_next_cpin_word();
+    t_origin = $realtime;
+
+    if (step < 0) begin
+      wait_received(data_word, received_before);
+      span = $ceil(($realtime - t_origin) / core_period);
+    end else begin
+      core_cycles(step);
+      #0.3;
+      reset_of_kind(kind);
+    end
+
+    // Restore the register, and read ID to see every earlier answer out
+    fm_send(cfg_write_message(REG_LOOKUP_RETRIES, 3));
+    fm_send(cfg_read_message(REG_ID));
+    wait_received(id_word, received_before);
+    if (step < 0)
+      return;
+
+    write_cut     = 0;
+    for (int i = cut_before; i < fm_cut.size(); i++)
+      if (fm_cut[i].kind == MSG_CFG_WRITE)
+        write_cut = 1;
+    data_count    = 0;
+    data_at       = -1;
+    core_event_at = -1;
+    cp_event_at   = -1;
+    id_count      = 0;
+    answered_first = 0;
+    value         = '0;
+    for (int i = received_before; i < cpout_received.size(); i++) begin
+      if (cpout_received[i].first == data_word) begin
+        data_count++;
+        data_at = i;
+        value   = cpout_received[i].data;
+      end
+      if (cpout_received[i].first == id_word) begin
+        id_count++;
+        if (cpout_received[i].data != BLOCK_ID)
+          model.error($sformatf("%s %0d cycles into a CFG_READ crossing: ID read back as %08h",
+                                reset_kind_name(kind), step, cpout_received[i].data));
+      end
+      if (cpout_received[i].first == EVENT_CORE_RESET_WORD && core_event_at < 0)
+        core_event_at = i;
+      if (cpout_received[i].first == EVENT_CP_RESET_WORD && cp_event_at < 0)
+        cp_event_at = i;
+    end
+    if (data_at >= 0 && (core_event_at < 0 || data_at < core_event_at) && (cp_event_at < 0 || data_at < cp_event_at))
+      answered_first = 1;
+    where = $sformatf("%s %0d cycles into a CFG_READ crossing", reset_kind_name(kind), step);
+
+    if (id_count != 1)
+      model.error($sformatf("%s: %0d answers to the CFG_READ of ID sent after it", where, id_count));
+    if (kind != RESET_CP && core_event_at < 0)
+      model.error($sformatf("%s: no EVENT core_reset", where));
+    if (kind != RESET_CORE && cp_event_at < 0)
+      model.error($sformatf("%s: no EVENT cp_reset", where));
+
+    // One domain alone loses no CFG_READ, and both together may lose it
+    if (kind != RESET_BOTH && data_count != 1)
+      model.error($sformatf("%s: %0d CFG_DATA for one CFG_READ", where, data_count));
+    if (kind == RESET_BOTH && data_count > 1)
+      model.error($sformatf("%s: %0d CFG_DATA for one CFG_READ", where, data_count));
+    if (data_count != 1)
+      return;
+
+    // An answer sent ahead of the reset events carries the written value. After
+    // a core reset the registers are back at reset values, unless the CFG_WRITE
+    // was still unfinished and was read again. A CFG_WRITE cut on cpin is lost.
+    case (kind)
+      RESET_CORE:
+        if (answered_first ? value != 9 : !(value == 9 || value == 3))
+          model.error($sformatf("%s: CFG_DATA %s EVENT core_reset carries %0d", where,
+                                answered_first ? "ahead of" : "after", value));
+      RESET_CP:
+        if (value != (write_cut ? 3 : 9))
+          model.error($sformatf("%s: CFG_DATA carries %0d, expected %0d with the CFG_WRITE %s", where, value,
+                                write_cut ? 3 : 9, write_cut ? "cut" : "whole"));
+      default:
+        if (value != (answered_first ? 9 : 3))
+          model.error($sformatf("%s: CFG_DATA %s the reset events carries %0d", where,
+                                answered_first ? "ahead of" : "after", value));
+    endcase
+  endtask
+
+  // A miss sends a LOOKUP across cpout and the fabric manager answers with a
+  // FILL. The reset starts the given number of clk_core edges after the
+  // request is accepted. Returns the clk_core cycles from acceptance to the
+  // LOOKUP on cpout when no reset is given.
+  task automatic lookup_crossing(int kind, int step, bit [23:0] dest, output int span);
+    int    tag;
+    int    lookups_before;
+    real   t_origin;
+    string where;
+
+    fm_idle();
+    span           = 0;
+    lookups_before = lookups_of(dest);
+    tag            = open_request(dest, 16'h0700);
+    wait_accepted(tag);
+    t_origin = $realtime;
+    where    = $sformatf("%s %0d cycles into a LOOKUP crossing", reset_kind_name(kind), step);
+
+    if (step < 0) begin
+      while (lookups_of(dest) == lookups_before)
+        @(posedge clk_cp);
+      span = $ceil(($realtime - t_origin) / core_period);
+      wait_result(tag, 2000);
+      expect_status(tag, ST_OK, "miss before the reset crossings");
+      return;
+    end
+
+    core_cycles(step);
+    #0.3;
+    reset_of_kind(kind);
+
+    // The open survives a control-plane reset, and its LOOKUP may be sent twice.
+    // A core reset drops it, and a new open of the destination must complete.
+    if (kind == RESET_CP) begin
+      wait_result(tag, 700);
+      expect_status(tag, ST_OK, where);
+      if (lookups_of(dest) - lookups_before < 1 || lookups_of(dest) - lookups_before > 2)
+        model.error($sformatf("%s: %0d LOOKUPs", where, lookups_of(dest) - lookups_before));
+    end else begin
+      tag = open_request(dest, 16'h0701);
+      wait_result(tag, 2000);
+      expect_status(tag, ST_OK, {"new open after ", where});
+      if (lookups_of(dest) - lookups_before > 2)
+        model.error($sformatf("%s: %0d LOOKUPs for the dropped open and the new one", where,
+                              lookups_of(dest) - lookups_before));
+    end
+  endtask
+
+  task automatic test_reset_crossings();
+    int cfg_span;
+    int lookup_span;
+    int unused;
+    int resets;
+
+    fm_delay = 8;
+    cfg_crossing(RESET_CORE, -1, cfg_span);
+    lookup_crossing(RESET_CORE, -1, 24'hCF_0001, lookup_span);
+    $display("crossing spans: CFG_READ and its CFG_DATA %0d clk_core cycles, LOOKUP %0d", cfg_span, lookup_span);
+    if (cfg_span < 8 || lookup_span < 4)
+      model.error("bench: crossing spans too short to be real transfers");
+
+    resets = 0;
+    for (int kind = RESET_CORE; kind <= RESET_BOTH; kind++) begin
+      for (int step = 0; step <= cfg_span + CROSSING_TAIL; step++) begin
+        cfg_crossing(kind, step, unused);
+        resets++;
+      end
+      for (int step = 0; step <= lookup_span + CROSSING_TAIL; step++) begin
+        lookup_crossing(kind, step, {8'hC0 + 8'(kind), 8'(step), 8'h33}, unused);
+        resets++;
+      end
+      close_all();
+    end
+    $display("reset_crossings: %0d resets of %0.1f ns", resets, reset_ns);
+    fm_delay = 100;
   endtask
 
   // --------------------------------------------------------------------------
@@ -2146,7 +2484,7 @@ module coronet_ce_tb;
     fm_send(cfg_write_message(REG_ISN_SEED, 32'h1234_0000));
     fm_send(cfg_write_message(REG_LOOKUP_TIMEOUT, 9));
     settle();
-    core_reset_pulse(RESET_MINIMUM);
+    core_reset_pulse(reset_ns);
     wait (core_wait_ready == 0);
     read_all_registers();
     fm_send(fill_message(24'h69_0101, random_route(1)));
@@ -2310,7 +2648,7 @@ module coronet_ce_tb;
     new_ids.delete();
     foreach (tags[i])
       new_ids.push_back(model.connection[tags[i]].tenant);
-    core_reset_pulse(RESET_MINIMUM);
+    core_reset_pulse(reset_ns);
     wait (core_wait_ready == 0);
     install_hot(8);
     close_tags.delete();
@@ -2472,109 +2810,109 @@ module coronet_ce_tb;
   // ==========================================================================
 
   // Each test runs in its own process, which keeps every compiled process small
-  bit test_started  = 0;
-  bit test_finished = 0;
+  event test_start;
+  bit   test_finished = 0;
 
-  initial begin
-    wait (test_started);
-    if (!(test_name inside {"latency", "workload", "misses", "races", "wrap", "backpressure", "core_reset", "cp_reset", "both_resets", "config", "ids", "paths"})) begin
-      model.error($sformatf("unknown test %s", test_name));
-      test_finished = 1;
-    end
-  end
-
-  initial begin
-    wait (test_started);
+  initial forever begin
+    @(test_start);
     if (test_name == "latency") begin
       test_latency();
       test_finished = 1;
     end
   end
 
-  initial begin
-    wait (test_started);
+  initial forever begin
+    @(test_start);
     if (test_name == "workload") begin
       test_workload();
       test_finished = 1;
     end
   end
 
-  initial begin
-    wait (test_started);
+  initial forever begin
+    @(test_start);
     if (test_name == "misses") begin
       test_misses();
       test_finished = 1;
     end
   end
 
-  initial begin
-    wait (test_started);
+  initial forever begin
+    @(test_start);
     if (test_name == "races") begin
       test_races();
       test_finished = 1;
     end
   end
 
-  initial begin
-    wait (test_started);
+  initial forever begin
+    @(test_start);
     if (test_name == "wrap") begin
       test_wrap();
       test_finished = 1;
     end
   end
 
-  initial begin
-    wait (test_started);
+  initial forever begin
+    @(test_start);
     if (test_name == "backpressure") begin
       test_backpressure();
       test_finished = 1;
     end
   end
 
-  initial begin
-    wait (test_started);
+  initial forever begin
+    @(test_start);
     if (test_name == "core_reset") begin
       test_core_reset();
       test_finished = 1;
     end
   end
 
-  initial begin
-    wait (test_started);
+  initial forever begin
+    @(test_start);
     if (test_name == "cp_reset") begin
       test_cp_reset();
       test_finished = 1;
     end
   end
 
-  initial begin
-    wait (test_started);
+  initial forever begin
+    @(test_start);
     if (test_name == "both_resets") begin
       test_both_resets();
       test_finished = 1;
     end
   end
 
-  initial begin
-    wait (test_started);
+  initial forever begin
+    @(test_start);
     if (test_name == "config") begin
       test_config();
       test_finished = 1;
     end
   end
 
-  initial begin
-    wait (test_started);
+  initial forever begin
+    @(test_start);
     if (test_name == "ids") begin
       test_ids();
       test_finished = 1;
     end
   end
 
-  initial begin
-    wait (test_started);
+  initial forever begin
+    @(test_start);
     if (test_name == "paths") begin
       test_paths();
+      test_finished = 1;
+    end
+  end
+
+  initial forever begin
+    @(test_start);
+    if (test_name == "reset_crossings") begin
+      test_reset_crossings();
       test_finished = 1;
     end
   end
@@ -2584,6 +2922,25 @@ module coronet_ce_tb;
     $display("ERROR watchdog expired in test %s at %0.1f ns", test_name, $realtime);
     $display("BENCH FAIL");
     $finish;
+  end
+
+  // The design's assertions are qualified by its synchronized resets, and the
+  // synchronizers themselves start unknown. The assertions are therefore held
+  // off until two edges of each clock have carried the reset inputs through
+  // them, which matters only for runs from a random start.
+  initial begin
+    $assertoff;
+    fork
+      begin
+        repeat (2) @(posedge clk_core);
+        @(negedge clk_core);
+      end
+      begin
+        repeat (2) @(posedge clk_cp);
+        @(negedge clk_cp);
+      end
+    join
+    $asserton;
   end
 
   initial begin
@@ -2605,9 +2962,9 @@ module coronet_ce_tb;
     t_cp_assert_pin      = 0.0;
     model.core_reset_asserted(0.0);
     model.cp_reset_asserted(0.0);
-    #4.0;
+    #(power_up_ns < 4.0 ? power_up_ns : 4.0);
     checks_on = 1;
-    #96.0;
+    #(power_up_ns < 4.0 ? 0.0 : power_up_ns - 4.0);
     rst_core_n        = 1;
     rst_cp_n          = 1;
     core_reset_low    = 0;
@@ -2618,8 +2975,19 @@ module coronet_ce_tb;
     model.cp_reset_released($realtime);
     wait (core_wait_ready == 0);
 
-    test_started = 1;
-    wait (test_finished);
+    foreach (test_names[i]) begin
+      if (!(test_names[i] inside {"latency", "workload", "misses", "races", "wrap", "backpressure", "core_reset",
+                                  "cp_reset", "both_resets", "config", "ids", "paths", "reset_crossings"})) begin
+        model.error($sformatf("unknown test %s", test_names[i]));
+        break;
+      end
+      test_finished = 0;
+      test_name     = test_names[i];
+      -> test_start;
+      wait (test_finished);
+      if (model.errors > 0)
+        break;
+    end
 
     // Drain and final checks
     traffic_on = 0;
@@ -2627,7 +2995,7 @@ module coronet_ce_tb;
     fm_idle();
     #3000.0;
     model.final_check();
-    $display("test %s: %0d descriptors, %0d LOOKUPs, %0d core cycles, %0d errors", test_name, model.position,
+    $display("test %s: %0d descriptors, %0d LOOKUPs, %0d core cycles, %0d errors", test_list, model.position,
              model.lookup_count, core_edge, model.errors);
     $display("statuses: ok %0d, no_id %0d, no_path %0d, no_route %0d, busy %0d, not_open %0d, tenant %0d, bad_opcode %0d",
              model.status_count[0], model.status_count[1], model.status_count[2], model.status_count[3],

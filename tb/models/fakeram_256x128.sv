@@ -13,6 +13,16 @@ module fakeram_256x128 (
 
   logic [127:0] memory [256];
 
+  // Random words from the start when +random_memory is given, since a
+  // simulator's random start gives every word of an array one value
+  initial begin
+    if ($test$plusargs("random_memory")) begin
+      for (int row = 0; row < 256; row++) begin
+        memory[row] = {$urandom, $urandom, $urandom, $urandom};
+      end
+    end
+  end
+
   // A write replaces the word and the read returns the old word. An unknown
   // enable, write enable or address corrupts the whole array, as in the kit.
   always_ff @(posedge clk) begin

@@ -1,0 +1,228 @@
+.. ----------------------------------------------------------------------------
+.. reset_and_mutants.rst  Random-start reset runs, mutant 92, injected faults
+.. ----------------------------------------------------------------------------
+
+==================================================
+Reset runs from random starts, mutants and faults
+==================================================
+
+1 Reset tests from a random start
+=================================
+
+The reset tests of the testbench (core_reset, cp_reset, both_resets and
+reset_crossings) are run from random register and memory contents by
+``make reset-random`` (scripts/reset_random.sh). The script builds the bench
+with Verilator with sign-off's options and ``--assert``, and runs every test
+once for each seed with ``+verilator+rand+reset+2``,
+``+verilator+seed+N`` and ``+random_memory``. Every reset, the power-up reset
+included, is held for the specification's minimum of 40 ns. A run passes only
+when it exits with status 0, prints BENCH PASS last and prints no error, failed
+assertion or BENCH FAIL within its time limit of 120 s. The script also prints
+the first and last word of each macro model and some flops of the update
+engine and crossing FIFOs before the first clock edge, and fails unless every
+one of them differs between the seeds.
+
+Verilator's random start draws one value for each variable, so every word of
+an array starts equal. The macro models therefore fill each word from
+``$urandom`` when ``+random_memory`` is given. The RTL's own flop arrays
+(pending-table entries, replacement state, request queue) keep one random
+value in every element, and start values that differ between the entries of
+one array went unchecked.
+
+Table 1 gives the run of ``make reset-random CHECK_BUILD=/var/cache/h1_checks``
+on the final working tree, with 4 runs at a time. The build took 93 s and the
+whole target 122 s.
+
+.. table:: Table 1. Reset tests from random starts, seeds 1 to 6
+
+   ================ ======= ============== ==================
+   Test             Runs    Result         Run time (s)
+   ================ ======= ============== ==================
+   core_reset       6       6 pass         6.3 to 9.4
+   cp_reset         6       6 pass         3.9 to 4.2
+   both_resets      6       6 pass         1.2 to 1.6
+   reset_crossings  6       6 pass         3.7 to 5.4
+   ================ ======= ============== ==================
+
+The script was seen to fail on three bad inputs, each listed in Table 2. The
+third is the RTL with the cpin crossing FIFO's LATE_RELEASE set to 0, given
+through RESET_RTL with TESTS=reset_crossings.
+
+.. table:: Table 2. Bad inputs
+
+   ========================= ============== ==================================================
+   Input                     Result         First error
+   ========================= ============== ==================================================
+   RESET_SEEDS="1 2 x 4"     exit 2         FAIL: seed 'x' is not a number
+   RESET_NS=3                24 of 24 fail  EVENT cp_reset that is not the first message
+                                            after a control-plane reset
+   LATE_RELEASE 0 on cpin    6 of 6 fail    core reset 8 cycles into a CFG_READ crossing:
+                                            0 CFG_DATA for one CFG_READ
+   ========================= ============== ==================================================
+
+With RESET_NS=3 some runs also stop on the crossing FIFO's assertion that a
+message was released before it was read whole.
+
+The length of the resets was also varied with ``+reset_ns`` on the script's
+build, in the run ``+test=both_resets,reset_crossings`` with seeds 1 to 4. At
+6 ns every seed fails, and at 10, 14, 20 and 28 ns every seed passes.
+
+2 Assertions before the reset acts
+==================================
+
+Every assertion of the RTL is gated by its own domain's synchronized reset,
+and the read side of each crossing FIFO checks its pops until both domains
+clear it, since a pop is taken in the first cycle of a reset. Before this
+change, 23 of 48 random-start runs of both_resets (seeds 1 to 48, bench of
+commit e933c96 built with the script's options) stopped on an assertion at
+the first clk_core edge, shown with a time stamp of 1000 ps. Table 3 lists
+them.
+
+.. table:: Table 3. Assertions at the first clk_core edge
+
+   ================ ===== ==============================================================
+   Module           Runs  Message
+   ================ ===== ==============================================================
+   ce_path_select   11    rejected open holds an ID
+   ce_id_alloc      3     search picked ID that is in use
+   ce_id_alloc      2     open in S7 neither committed nor returned its ID
+   ce_id_alloc      2     return of ID that was not taken two cycles before
+   ce_issue         2     descriptor credits underflow or exceed the FIFO entries
+   ce_route_cache   2     more than one way hit
+   ce_async_fifo    1     released a message that was not read whole, or more than one
+   ================ ===== ==============================================================
+
+At that edge the synchronizers still hold their own random start values, so
+no signal inside the design shows the reset yet, and the assertions read
+random state. Only the reset inputs show it. The testbench therefore keeps the
+assertions off from time zero until two edges of each clock have passed with
+both resets asserted, which is the reset-input qualification that the design
+cannot make itself. No RTL line was changed. With this, and before the macro
+models took ``+random_memory``, 128 random-start runs passed with no
+assertion: the four tests with seeds 1 to 8, both_resets and reset_crossings
+with seeds 9 to 40, and core_reset and cp_reset with seeds 9 to 24.
+
+3 Resets in each cycle of a crossing
+====================================
+
+The named test reset_crossings asserts each reset alone and both together, at
+40 ns, once in each clk_core cycle of two transfers. The first is a CFG_WRITE
+of LOOKUP_RETRIES and a CFG_READ of it crossing cpin, and the CFG_DATA
+crossing back on cpout. The second is the LOOKUP of a miss crossing cpout. The
+test first measures each span without a reset and then steps the reset from
+the first word to 4 cycles past the span, so that the returned FIFO pointer
+has crossed back as well. Table 4 gives the outcome that each reset must show.
+
+.. table:: Table 4. Outcomes checked by reset_crossings
+
+   ================= =============================================================== =========================================
+   Reset             CFG_READ crossing                                               LOOKUP crossing
+   ================= =============================================================== =========================================
+   rst_core_n        one CFG_DATA, 9 ahead of EVENT core_reset, 3 or 9 after it      open dropped, a new open completes
+   rst_cp_n          one CFG_DATA, 3 if the CFG_WRITE was cut on cpin, else 9        open completes, one or two LOOKUPs
+   both              at most one CFG_DATA, 9 ahead of the reset events, 3 after      open dropped, a new open completes
+   ================= =============================================================== =========================================
+
+After every reset a CFG_READ of ID must be answered once with the block
+identifier, and the reset events must appear. The reference model checks the
+rest as in every run. In the sign-off run (seed 1) the spans were 25 and 17
+clk_core cycles, which gives 156 resets. The bench's run list has no room for
+a thirteenth run, so reset_crossings follows both_resets in one run
+(``+test=both_resets,reset_crossings``). That run takes 2.46 s against 0.52 s
+for both_resets alone (the sign-off build, seed 1).
+
+4 Surviving mutant 92
+=====================
+
+Mutant 92 sets bit 0 of the reset value of bump_count_q in the update engine,
+so the first scrubber pass after a reset allows one bump fewer. The count is
+cleared at the pass's first visit of set 0. That visit comes SCRUB_INTERVAL
+cycles after the sweep, and a CFG_WRITE taken right after the sweep can move
+it to 65,536 cycles at most. To show the mutant, 16,383 bumps must be applied
+before it.
+
+The bump rate was measured on a copy of the testbench, kept outside the
+project, whose latency test was replaced by a directed sequence. Right after
+the power-up sweep it sends a CFG_WRITE of SCRUB_INTERVAL to 0xFFFF, 12,000
+INVALIDATEs of one group and a CFG_READ, and counts the cycles until the
+CFG_DATA arrives. Table 5 gives the result.
+
+.. table:: Table 5. Bumps in the first scrubber pass
+
+   ============================================== ===============
+   Quantity                                       Value
+   ============================================== ===============
+   12,000 INVALIDATEs applied after the sweep     72,032 cycles
+   cycles per bump                                6.003
+   longest first pass                             65,536 cycles
+   bumps that fit in it                           10,918
+   bumps needed to show the mutant                16,383
+   ============================================== ===============
+
+Each bump takes six cycles of the update engine (two idle cycles, read, two
+wait cycles, write), so no run of any length can reach the cap within the
+first pass, and no test can catch this mutant. Run time is not the limit, since
+16,383 bumps take about 98,300 cycles, about 2.3 s at the wrap run's speed of
+about 43,000 clk_core cycles per second.
+The mutant stays a survivor, and the design was not changed for it.
+
+5 Injected faults
+=================
+
+The two faults injected by hand in an earlier run were tried again on copies
+of the repository outside the project, each judged by
+``signoff run signoff/coronet_ce.toml --only design,bench -j 4``. The carry-in
+fault was tried at both adders of ce_seq_split that take a constant carry-in.
+F1 sets the carry-in of the sum that gives each shared length to 1, and F2
+that of each product's low-half carry. F3 sets stale_accept to any_free in
+ce_pending_table, so that a stale open at S7 also takes the last free entry
+that a miss at S4 takes. Table 6 gives the results.
+
+.. table:: Table 6. Injected faults
+
+   ====== ================= ========================================================
+   Fault  Bench before      Bench with the new races case
+   ====== ================= ========================================================
+   F1     pass, not caught  pass, not caught
+   F2     pass, not caught  pass, not caught
+   F3     pass, not caught  fail in races (pending table: two inserts into one entry)
+   ====== ================= ========================================================
+
+F1 and F2 change a result only when the low 16 bits of a product
+w x R x 2^k are 0xFFFF. For k of 1 or more the product is even. For k = 0,
+w x R is below 65,536 and would have to equal 65,535, which with
+R = floor(65,536 / W) needs W = w, while every multiplied path has w < W.
+An enumeration of every k from 0 to 15, W from 2 to 124 and w from 1 to 31
+below W (a few lines of Python) finds no such product. These two faults change
+no output and cannot be caught.
+
+F3 needs a miss at S4 and a stale open at S7 in one cycle with exactly one
+free entry, which no run reached, so the pending table's assertion on two
+inserts into one entry never fired. The races test now fills the table with fifteen waiting
+lookups and one free entry, finds the opens that go stale in a stream racing
+an UPDATE, and places a single miss at each point from just before the first
+to just after the last of them. On the fault, the run stops on the assertion
+above.
+
+6 Final function checks
+=======================
+
+``signoff run signoff/coronet_ce.toml --only lock,design,bench,coverage,mutants
+-j 4`` on the working tree gave the results in Table 7.
+
+.. table:: Table 7. Function checks
+
+   ========= ========= ===========================================================
+   Check     Verdict   Note
+   ========= ========= ===========================================================
+   lock      pass      2 of 2
+   design    pass      14 of 14
+   bench     pass      16 of 16, req_per_cycle 0.8651, hit_latency_cycles 7
+   coverage  pass      lines 99.8% (1,242 of 1,244), branches 99.6% (456 of 458)
+   mutants   pass      30 of 30 caught, control 19 of 20, survivor 92 as before
+   ========= ========= ===========================================================
+
+The twelve runs of the bench took 23.0 s together (the sign-off build, seed
+1, four at a time), against the bench's limit of 40 s. The gate-level runs
+(gatesim) were not made, since they need the flow's netlists.
+``make reset-random`` is not part of CI.
