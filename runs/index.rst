@@ -150,12 +150,18 @@ redrawn. One survives:
    ===== ======== =====================================================================================
 
 The bump count is cleared again at the scrubber's first visit of set 0, at most
-65,536 cycles after the sweep, and reaching the cap of 16,383 bumps takes about
-98,000 cycles, so no run within the bench's time limit can see it. The nine
-survivors of the earlier run (commit 4536cd9) are each killed by the new
-tests, one mutant at a time.
+65,536 cycles after the sweep. A directed run measured 6.003 cycles for each
+bump, so at most 10,918 bumps fit before that visit, against the 16,383 that
+the mutant needs. No run of any length can therefore see it, and the mutant
+changes no output that the design can reach (runs/reset_and_mutants.rst).
+The nine survivors of the earlier run (commit 4536cd9) are each killed by the
+new tests, one mutant at a time.
 
-Two faults injected by hand also survived the earlier testbench: a changed
-carry-in of the sequence-split adder, which shows only when the low half of a
-product is 0xFFFF, and a miss at S4 and a stale open at S7 taking the last free
-pending entry in one cycle. They were not tried again on the new testbench.
+Three faults injected by hand survived the earlier testbench and were tried
+again on the testbench of commit ee45cee (runs/reset_and_mutants.rst). The
+two carry-in faults of the sequence-split adder still pass, because they show
+only when the low half of a product is 0xFFFF, and an enumeration of the
+legal weights and range exponents shows that no such product occurs. The
+pending-table fault (a stale open at S7 accepted whenever any entry is free)
+is now caught by the races case: "pending table: two inserts into one
+entry".

@@ -29,8 +29,8 @@ an array starts equal. The macro models therefore fill each word from
 value in every element, and start values that differ between the entries of
 one array went unchecked.
 
-Table 1 gives the run of ``make reset-random CHECK_BUILD=/var/cache/h1_checks``
-on the final working tree, with 4 runs at a time. The build took 93 s and the
+Table 1 gives the run of ``make reset-random``
+on the testbench of commit ee45cee, with 4 runs at a time. The build took 93 s and the
 whole target 122 s.
 
 .. table:: Table 1. Reset tests from random starts, seeds 1 to 6
@@ -208,7 +208,7 @@ above.
 =======================
 
 ``signoff run signoff/coronet_ce.toml --only lock,design,bench,coverage,mutants
--j 4`` on the working tree gave the results in Table 7.
+-j 4`` on the testbench of commit ee45cee gave the results in Table 7.
 
 .. table:: Table 7. Function checks
 

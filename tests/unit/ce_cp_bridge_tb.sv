@@ -41,6 +41,7 @@ module ce_cp_bridge_tb;
   logic [31:0] core_word;
   logic        core_word_first;
   logic        core_word_pop = 1'b0;
+  logic        core_word_release = 1'b0;
   logic        core_msg_push = 1'b0;
   logic [31:0] core_msg_word = '0;
   logic        core_msg_last = 1'b0;
@@ -295,6 +296,9 @@ module ce_cp_bridge_tb;
       end
     end
     core_word_pop = pop;
+    // The core model is done with a message at the pop of its last word
+    core_word_release = pop && (first ? cpin_length_of(word[31:28]) == 1
+                                      : core_count + 1 == core_expected_length);
     core_msg_push = push;
     @(posedge clk_core);
     if (pop) begin
