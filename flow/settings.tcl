@@ -146,10 +146,11 @@ set gate_delay_buffer     BUFx2_ASAP7_75t_L
 set gate_delay_step       15.0
 set gate_delay_rounds     12
 
-# Margins of timing repair, in ps. Hold into the data macros' write data
-# came out 1.4 ps above zero at FF after extraction with a margin of 15 (run 11).
+# Margins of timing repair, in ps. A hold margin of 25 asked for 11,142 hold
+# buffers at the clock tree, stopped at the repair's buffer limit and left
+# 344 endpoints up to 44 ps short at FF (RSZ-0064), so it stays at 15.
 set setup_margin 0
-set hold_margin  25
+set hold_margin  15
 
 # ============================================================================
 # Routing
