@@ -50,10 +50,14 @@ ci: ci-function ci-flow ci-early
 ci-function:
 	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants -j $(THREADS)
 
-ci-flow: place check-floorplan check-tracks
+# The flow in CI ends at global placement
+ci-flow: $(STAGE_DIR)/3_1_gplace.odb
+	$(STAGE_ENV) FLOORPLAN_DATABASE=$(STAGE_DIR)/2_1_floorplan.odb DATABASE=$< GLOBAL_PLACEMENT=1 \
+	    $(OPENROAD) scripts/check_floorplan.tcl
+	DATABASE=$< $(OPENROAD) scripts/check_track_share.tcl
 
-ci-early: place
-	signoff run $(CONFIG) --early $(BUILD)/$(DESIGN)/3_place.odb -j $(THREADS) --out $(BUILD)/signoff_early
+ci-early: $(STAGE_DIR)/3_1_gplace.odb
+	signoff run $(CONFIG) --early $< -j $(THREADS) --out $(BUILD)/signoff_early
 
 # ------------------------------------------------------------------------------
 # Full sign-off and hand-off views

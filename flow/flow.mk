@@ -25,7 +25,7 @@ STAGE_ENV := PLATFORM_DIR=$(PLATFORM_DIR) BUILD_DIR=$(STAGE_DIR) SDC_FILE=$(SDC)
              FLOW_THREADS=$(FLOW_THREADS) FLOW_SETTINGS_EXTRA=$(FLOW_SETTINGS_EXTRA)
 OPENROAD  := openroad -exit -no_init -threads $(FLOW_THREADS)
 
-.PHONY: platform synth floorplan pdn scan place cts grt route eco final handoff \
+.PHONY: platform synth floorplan pdn scan gplace place cts grt route eco final handoff \
         check-floorplan check-tracks check-macro-access FORCE
 
 platform:  build/platform/asap7/lef/asap7_tech_1x_201209.lef
@@ -33,13 +33,14 @@ synth:     $(STAGE_DIR)/1_synth.v
 floorplan: $(STAGE_DIR)/2_1_floorplan.odb
 pdn:       $(STAGE_DIR)/2_2_pdn.odb
 scan:      $(STAGE_DIR)/2_3_scan.odb
+gplace:    $(STAGE_DIR)/3_1_gplace.odb
 place:     $(STAGE_DIR)/3_place.odb
 cts:       $(STAGE_DIR)/4_cts.odb
 grt:       $(STAGE_DIR)/5_1_grt.odb
 route:     $(STAGE_DIR)/5_2_route.odb
 eco:       $(STAGE_DIR)/5_3_eco.odb
 final:     $(STAGE_DIR)/6_final.gds
-handoff:   $(STAGE_DIR)/handoff/coronet_ce.lef
+handoff:   $(STAGE_DIR)/handoff/SHA256SUMS
 
 # ============================================================================
 # Input stamps
@@ -62,13 +63,14 @@ $(eval $(call stamp,$(STAGE_DIR)/stamps/synth.sha256,$(RTL_SOURCES) flow/config.
 $(eval $(call stamp,$(STAGE_DIR)/stamps/floorplan.sha256,$(STAGE_DIR)/1_synth.v $(SDC) flow/floorplan.tcl $(STAGE_COMMON) build/platform/inputs.sha256))
 $(eval $(call stamp,$(STAGE_DIR)/stamps/pdn.sha256,$(STAGE_DIR)/2_1_floorplan.odb flow/pdn.tcl $(STAGE_COMMON)))
 $(eval $(call stamp,$(STAGE_DIR)/stamps/scan.sha256,$(STAGE_DIR)/2_2_pdn.odb $(SDC) flow/scan.tcl $(STAGE_COMMON)))
-$(eval $(call stamp,$(STAGE_DIR)/stamps/place.sha256,$(STAGE_DIR)/2_3_scan.odb $(SDC) flow/place.tcl $(STAGE_COMMON)))
+$(eval $(call stamp,$(STAGE_DIR)/stamps/gplace.sha256,$(STAGE_DIR)/2_3_scan.odb $(SDC) flow/global_place.tcl $(STAGE_COMMON)))
+$(eval $(call stamp,$(STAGE_DIR)/stamps/place.sha256,$(STAGE_DIR)/2_3_scan.odb $(SDC) flow/global_place.tcl flow/place.tcl $(STAGE_COMMON)))
 $(eval $(call stamp,$(STAGE_DIR)/stamps/cts.sha256,$(STAGE_DIR)/3_place.odb $(SDC) flow/cts.tcl $(STAGE_COMMON)))
 $(eval $(call stamp,$(STAGE_DIR)/stamps/grt.sha256,$(STAGE_DIR)/4_cts.odb $(SDC) flow/global_route.tcl $(STAGE_COMMON)))
 $(eval $(call stamp,$(STAGE_DIR)/stamps/route.sha256,$(STAGE_DIR)/5_1_grt.odb $(SDC) flow/detail_route.tcl flow/pin_access.tcl flow/macro_access.py $(STAGE_COMMON)))
 $(eval $(call stamp,$(STAGE_DIR)/stamps/eco.sha256,$(STAGE_DIR)/5_2_route.odb $(SDC) flow/eco.tcl $(STAGE_COMMON)))
 $(eval $(call stamp,$(STAGE_DIR)/stamps/final.sha256,$(STAGE_DIR)/5_3_eco.odb $(SDC) flow/final.tcl $(STAGE_COMMON)))
-$(eval $(call stamp,$(STAGE_DIR)/stamps/handoff.sha256,$(STAGE_DIR)/6_final.odb $(STAGE_DIR)/6_final.gds $(SDC) flow/views.tcl $(STAGE_COMMON)))
+$(eval $(call stamp,$(STAGE_DIR)/stamps/handoff.sha256,$(addprefix $(STAGE_DIR)/6_final.,odb gds v spef) $(SDC) flow/views.tcl $(STAGE_COMMON)))
 
 # ============================================================================
 # Stages
@@ -80,13 +82,17 @@ build/platform/asap7/lef/asap7_tech_1x_201209.lef: build/platform/inputs.sha256
 $(STAGE_DIR)/logs:
 	mkdir -p $@
 
-# ORFS keeps its own time stamps, so its work folder starts empty
+# ORFS keeps its own time stamps, so its work folder starts empty. Its rule
+# for the netlist and its SDC is not a grouped target, and make's synth goal
+# runs Yosys twice, so the netlist is made first.
 $(STAGE_DIR)/1_synth.v: $(STAGE_DIR)/stamps/synth.sha256 build/platform/asap7/lef/asap7_tech_1x_201209.lef | $(STAGE_DIR)/logs
 	rm -rf $(ORFS_WORK)
-	time $(MAKE) --no-print-directory -C $(FLOW_HOME) synth \
-	    DESIGN_CONFIG=$(CURDIR)/flow/config.mk CORONET_ROOT=$(CURDIR) WORK_HOME=$(ORFS_WORK) \
-	    VERILOG_FILES="$(addprefix $(CURDIR)/,$(RTL_SOURCES))" \
-	    NUM_CORES=$(FLOW_THREADS) DONT_USE_CELLS="$(DONT_USE)" 2>&1 | tee $(STAGE_DIR)/logs/1_synth.log
+	for goal in $(ORFS_RESULTS)/1_2_yosys.v synth; do \
+	    time $(MAKE) --no-print-directory -C $(FLOW_HOME) $$goal \
+	        DESIGN_CONFIG=$(CURDIR)/flow/config.mk CORONET_ROOT=$(CURDIR) WORK_HOME=$(ORFS_WORK) \
+	        VERILOG_FILES="$(addprefix $(CURDIR)/,$(RTL_SOURCES))" \
+	        NUM_CORES=$(FLOW_THREADS) DONT_USE_CELLS="$(DONT_USE)" 2>&1 | tee -a $(STAGE_DIR)/logs/1_synth.log; \
+	done
 	cp $(ORFS_REPORTS)/synth_stat.txt $(STAGE_DIR)/1_synth_stat.txt
 	cp $(ORFS_RESULTS)/1_2_yosys.v $@
 
@@ -98,6 +104,11 @@ $(STAGE_DIR)/2_2_pdn.odb: $(STAGE_DIR)/stamps/pdn.sha256 | $(STAGE_DIR)/logs
 
 $(STAGE_DIR)/2_3_scan.odb: $(STAGE_DIR)/stamps/scan.sha256 | $(STAGE_DIR)/logs
 	time $(STAGE_ENV) $(OPENROAD) flow/scan.tcl 2>&1 | tee $(STAGE_DIR)/logs/2_3_scan.log
+
+# A stage of its own for runs that stop at global placement. The place stage
+# runs the same script in its own session and writes the same database.
+$(STAGE_DIR)/3_1_gplace.odb: $(STAGE_DIR)/stamps/gplace.sha256 | $(STAGE_DIR)/logs
+	time $(STAGE_ENV) $(OPENROAD) flow/global_place.tcl 2>&1 | tee $(STAGE_DIR)/logs/3_1_gplace.log
 
 $(STAGE_DIR)/3_place.odb: $(STAGE_DIR)/stamps/place.sha256 | $(STAGE_DIR)/logs
 	time $(STAGE_ENV) $(OPENROAD) flow/place.tcl 2>&1 | tee $(STAGE_DIR)/logs/3_place.log
@@ -131,13 +142,21 @@ $(STAGE_DIR)/6_final.gds: $(STAGE_DIR)/6_final.odb
 	    -rd tech_file=$(STAGE_DIR)/6_final.lyt -rd layer_map= -rd out_file=$@ \
 	    -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(STAGE_DIR)/logs/6_gds.log
 
-# One session for each corner, so that no view takes another corner's delays
-$(STAGE_DIR)/handoff/coronet_ce.lef: $(STAGE_DIR)/stamps/handoff.sha256 | $(STAGE_DIR)/logs
-	mkdir -p $(STAGE_DIR)/handoff
-	for corner in SS TT FF; do \
-	    VIEW_CORNER=$$corner $(STAGE_ENV) $(OPENROAD) flow/views.tcl 2>&1 | tee $(STAGE_DIR)/logs/7_views_$$corner.log; \
+# Every view comes from the final database, into one folder. Each view has a
+# session of its own, so that no Liberty corner takes another corner's
+# delays. The checksum list is written last and marks the folder complete.
+HANDOFF_DIR := $(STAGE_DIR)/handoff
+
+$(HANDOFF_DIR)/SHA256SUMS: $(STAGE_DIR)/stamps/handoff.sha256 | $(STAGE_DIR)/logs
+	rm -rf $(HANDOFF_DIR)
+	mkdir -p $(HANDOFF_DIR)
+	for view in SS TT FF lef func shift; do \
+	    VIEW=$$view $(STAGE_ENV) $(OPENROAD) flow/views.tcl 2>&1 | tee $(STAGE_DIR)/logs/7_views_$$view.log; \
 	done
-	cp $(addprefix $(STAGE_DIR)/6_final.,gds v spef sdc) $(STAGE_DIR)/handoff/
+	cp $(STAGE_DIR)/6_final.gds $(HANDOFF_DIR)/coronet_ce.gds
+	cp $(STAGE_DIR)/6_final.v $(HANDOFF_DIR)/coronet_ce.v
+	cp $(STAGE_DIR)/6_final.spef $(HANDOFF_DIR)/coronet_ce.spef
+	cd $(HANDOFF_DIR) && sha256sum coronet_ce* > SHA256SUMS
 
 # ============================================================================
 # Project checks

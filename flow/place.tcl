@@ -2,33 +2,18 @@
 # place.tcl  Timing-driven placement, port buffers and design repair
 # ----------------------------------------------------------------------------
 
-source [file join [file dirname [info script]] load.tcl]
-
-read_stage_db [file join $build_dir 2_3_scan.odb]
+# Global placement runs in this same session. Read back from its database in
+# a new session, it gave the repair buffers other names and one flop another
+# mirroring.
+source [file join [file dirname [info script]] global_place.tcl]
 set block [ord::get_db_block]
-
-# ============================================================================
-# Global placement
-# ============================================================================
-
-# Port buffers go in first, so that the placer pulls them off the pins above
-# the macro rows and into the channel
-buffer_ports -inputs -outputs
-
-set_routing_layers -signal M2-M7 -clock M4-M7
-set_global_routing_layer_adjustment M2-M7 0.25
-
-# Routability mode is left off: a global route of the placed design showed
-# no overflow on any layer. One timing update, late in the spreading, gave
-# better slack than two and saves about two minutes.
-global_placement -timing_driven -density $place_density \
-    -timing_driven_net_reweight_overflow $timing_reweight_overflow
 
 # ============================================================================
 # Repair
 # ============================================================================
 
 estimate_parasitics -placement
+set_max_fanout $max_fanout [current_design]
 repair_design
 repair_tie_fanout -separation 1 TIELOx1_ASAP7_75t_L/L
 repair_tie_fanout -separation 1 TIEHIx1_ASAP7_75t_L/H

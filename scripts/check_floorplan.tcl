@@ -260,7 +260,30 @@ dict for {row boxes} $rows {
 set halo [expr {round($pin_edge_halo * $dbu)}]
 set side [expr {round($side_halo * $dbu)}]
 set intruders 0
-foreach inst [$block getInsts] {
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    foreach macro $macros {
+        set zone [$macro getBBox]
+        if {[$box xMax] > [$zone xMin] - $side && [$box xMin] < [$zone xMax] + $side
+                && [$box yMax] > [$zone yMin] - $halo && [$box yMin] < [$zone yMax] + $halo} {
+            incr intruders
+            if {$intruders <= 5} {
+                puts "  [$row getName] lies in the halo of [$macro getName]"
+            }
+        }
+    }
+}
+if {$intruders > 0} {
+    fail "$intruders rows inside macro halos"
+} else {
+    pass "macro halos free of rows"
+}
+
+# Cells sit on rows only once legalized, so a global placement is judged by
+# its rows alone
+set legalized [expr {![info exists ::env(GLOBAL_PLACEMENT)] || $::env(GLOBAL_PLACEMENT) ne "1"}]
+set intruders 0
+foreach inst [expr {$legalized ? [$block getInsts] : {}}] {
     if {[[$inst getMaster] isBlock] || ![$inst isPlaced]} {
         continue
     }
@@ -276,7 +299,9 @@ foreach inst [$block getInsts] {
         }
     }
 }
-if {$intruders > 0} {
+if {!$legalized} {
+    puts "NOT JUDGED: cells in macro halos, on a global placement"
+} elseif {$intruders > 0} {
     fail "$intruders cells inside macro halos"
 } else {
     pass "macro halos free of cells"

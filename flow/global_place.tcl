@@ -1,0 +1,26 @@
+# ----------------------------------------------------------------------------
+# global_place.tcl  Port buffers and timing-driven global placement
+# ----------------------------------------------------------------------------
+
+source [file join [file dirname [info script]] load.tcl]
+
+read_stage_db [file join $build_dir 2_3_scan.odb]
+
+# ============================================================================
+# Global placement
+# ============================================================================
+
+# Port buffers go in first, so that the placer pulls them off the pins above
+# the macro rows and into the channel
+buffer_ports -inputs -outputs
+
+set_routing_layers -signal M2-M7 -clock M4-M7
+set_global_routing_layer_adjustment M2-M7 0.25
+
+# Routability mode is left off: a global route of the placed design showed
+# no overflow on any layer. One timing update, late in the spreading, gave
+# better slack than two and saves about two minutes.
+global_placement -timing_driven -density $place_density \
+    -timing_driven_net_reweight_overflow $timing_reweight_overflow
+
+write_db [file join $build_dir 3_1_gplace.odb]

@@ -1,20 +1,20 @@
 # Coronet-CE
 
-Coronet-CE is the connection-setup engine of an AI-cluster NIC. It turns connect
-requests from the transport engine into 256-bit open descriptors: a four-way,
-256-set route cache, path selection against a port-health vector, a connection-ID
-and sequence allocator, a pending-open table for misses, and a control-plane
-stream from the fabric manager that fills and updates routes. The block is one
-flat level, `coronet_ce`, on ASAP7 with metal layers M1 to M7 only, at 900 MHz
-at SS, with eight SRAM macros.
+Coronet-CE is the connection-setup engine of an AI-cluster NIC, one for each
+network port. It takes connect requests from the transport engine, looks each
+destination up in a four-way route cache, keeps the healthy paths, allocates a
+connection ID and sequence range, and returns a 256-bit open descriptor, while
+the fabric manager fills and updates routes over a control-plane stream. The
+block, `coronet_ce`, is one flat level on ASAP7 with metal layers M1 to M7
+only, at 900 MHz at SS, with eight SRAM macros.
 
-![Routed layout](runs/routed_layout.png)
+![Floorplan of run 11](runs/floorplan.png)
 
-The picture is the routed design of run 11 drawn from its GDS by
-`make layout-picture` (`scripts/gds_picture.py`): M4 green, M5 orange, M6
-purple, M7 red. The data macros lie along the north edge, the tag, generation
-and connection macros along the south edge; the macros are empty cells in the
-GDS.
+The picture shows the floorplan of the routed design of run 11 (400.518 x
+82.620 um), drawn from its database by `make floorplan-picture`. The data
+macros of the four ways lie along the north edge and the tag, generation and
+connection macros along the south edge, with the standard cells (blue) between
+them and the M6 and M7 supply straps drawn lightly over the whole block.
 
 **Status: not signed off (SIGNOFF OPEN).** The design is built from RTL to
 GDS, hand-off views and a whole `signoff run` in both modes (func and shift).
@@ -71,13 +71,14 @@ the GDS and the layout picture, and Debian's `rumur` for the protocol models.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command of CI: `signoff run --only lock,design,bench,coverage,mutants`, the flow through placement, the floorplan and track-share checks, and `signoff run --early` on the placed database |
+| `make ci` | the test command of CI: `signoff run --only lock,design,bench,coverage,mutants`, and beside it the flow through global placement, the floorplan, scan and track-share checks on that database, and `signoff run --early` on it |
 | `make bench` | the testbench's twelve runs on the RTL through `signoff` |
-| `make place`, `make cts`, `make grt` | the flow into `build/coronet_ce/` through placement, clock tree or global route |
+| `make gplace`, `make place`, `make cts`, `make grt` | the flow into `build/coronet_ce/` through global placement, placement, clock tree or global route |
 | `make route eco final handoff` | pin access, detailed route, the metal-free ECO, fill, GDS and hand-off views (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC in `build/coronet_ce/handoff/`) |
 | `make layout-picture` | the routed layout picture from the GDS |
 | `make signoff` | every stage to GDS, the hand-off views, `signoff run` and the project's own checks |
 | `make checks`, `make checks-bad` | SLVT share, four-state reset run and scan flush; and each of them on its bad input, which must fail |
+| `make reset-random` | the bench's reset tests from random register and memory contents, six seeds, assertions on |
 | `make check-macro-access` | the router's own pin access on every macro pin of the placed design (fails, see C6) |
 | `make model` | the Murphi protocol models (outside CI) |
 | `tests/unit/run.sh` | unit tests of the periphery modules |
@@ -115,6 +116,9 @@ Weaknesses also on record: hold at FF has 1.4 ps of margin; the instance
 count is about 22,000 above the planned 48,000 at the smallest allowed
 pending-table depth; `make check-macro-access` runs the router's own pin
 access and fails, as C6 describes; random-start RTL runs trip internal
-assertions before reset acts (the sign-off RTL runs start from zero); CI takes
-about 20 to 30 minutes. The recorded sign-off run read a build made in a clean
-clone of the repository, linked as build/.
+assertions before reset acts (the sign-off RTL runs start from zero); CI took
+36 minutes on a clean clone beside another run on 8 of the 15 cores, most of
+it in synthesis (15 minutes, as the ORFS synth target runs Yosys twice) and
+the place stage (14 minutes, of which global placement is about 10). The
+recorded sign-off run read a build made in a clean clone of the repository,
+linked as build/.
