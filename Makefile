@@ -55,7 +55,6 @@ ci-flow: $(STAGE_DIR)/3_1_gplace.odb
 	$(STAGE_ENV) FLOORPLAN_DATABASE=$(STAGE_DIR)/2_1_floorplan.odb DATABASE=$< GLOBAL_PLACEMENT=1 \
 	    $(OPENROAD) scripts/check_floorplan.tcl
 	DATABASE=$< $(OPENROAD) scripts/check_track_share.tcl
-	$(STAGE_ENV) DATABASE=$< $(OPENROAD) scripts/check_supplies.tcl
 
 ci-early: $(STAGE_DIR)/3_1_gplace.odb
 	signoff run $(CONFIG) --early $< -j $(THREADS) --out $(BUILD)/signoff_early

@@ -106,7 +106,7 @@ $(STAGE_DIR)/2_3_scan.odb: $(STAGE_DIR)/stamps/scan.sha256 | $(STAGE_DIR)/logs
 	time $(STAGE_ENV) $(OPENROAD) flow/scan.tcl 2>&1 | tee $(STAGE_DIR)/logs/2_3_scan.log
 
 # A stage of its own for runs that stop at global placement. The place stage
-# runs the same script in its own session and writes the same database.
+# repeats it in its own session and starts from the scan database.
 $(STAGE_DIR)/3_1_gplace.odb: $(STAGE_DIR)/stamps/gplace.sha256 | $(STAGE_DIR)/logs
 	time $(STAGE_ENV) $(OPENROAD) flow/global_place.tcl 2>&1 | tee $(STAGE_DIR)/logs/3_1_gplace.log
 

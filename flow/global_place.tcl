@@ -23,4 +23,19 @@ set_global_routing_layer_adjustment M2-M7 0.25
 global_placement -timing_driven -density $place_density \
     -timing_driven_net_reweight_overflow $timing_reweight_overflow
 
+# ============================================================================
+# Checks and save
+# ============================================================================
+
+# place.tcl goes on from here in the same session, and the stage's own checks
+# and save are left out there. With them, or with this database read back,
+# one flop came out of detailed placement with another mirroring.
+if {[info exists detailed_placement_follows]} {
+    return
+}
+
+global_connect
+require_supplies_connected
+require_constrained
+
 write_db [file join $build_dir 3_1_gplace.odb]

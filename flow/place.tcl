@@ -2,9 +2,7 @@
 # place.tcl  Timing-driven placement, port buffers and design repair
 # ----------------------------------------------------------------------------
 
-# Global placement runs in this same session. Read back from its database in
-# a new session, it gave the repair buffers other names and one flop another
-# mirroring.
+set detailed_placement_follows 1
 source [file join [file dirname [info script]] global_place.tcl]
 set block [ord::get_db_block]
 
