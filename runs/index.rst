@@ -34,6 +34,8 @@ placer.
    9    run 8, 5232f0d    sign-off      +8.5      0          +4.6 FF   0         5 / 8     18,341    signoff_run9.rst
    10   42cee00 (clone)   sign-off      -15.2     -63.4      +1.4 FF   0         0 / 31    18,523    signoff_run11.rst
    11   run 10, b880471   ECO, sign-off +14.8     0          +1.4 FF   0         0 / 31    18,523    signoff_run11.rst
+   12   f6a6d4b (clone)   global route  +0.4      0          -44.4 FF  not run   not run 18,715    signoff_run13.rst
+   13   2ba781e (clone)   sign-off      +7.2      0          +0.6 FF   0         0 / 30    18,718    signoff_run13.rst
    ==== ================= ============= ========= ========== ========= ========= ======= ========= =============================
 
 The clk_cp group met in every run (+537 ps or more). On run 2's database the
