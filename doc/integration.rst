@@ -193,13 +193,12 @@ power).
    strap ends on the north and south edges only      2.11% (14.8 mV)  2.09% (14.6 mV)
    ================================================= ================ ================
 
-The first row is the ir check of the run-11 sign-off, which feeds each net
-over all of its pin shapes and so holds every strap at the supply along its
-length. The second row is the same analysis of the same database, with the
-sign-off command's power-grid script and its sources cut to the strap ends.
-It was run outside the sign-off command and is the figure that applies to the
-chip's connection. The worst point is in the middle of the strip, at
-(199.9, 40.8) um. Both rest on the macros' stated power and are estimates.
+The first row is the ir check of the run-11 sign-off, which fed each net over
+all of its pin shapes and so held every strap at the supply along its length.
+The second row fed the same database at the strap ends only, outside the sign-off
+command. The sign-off configuration now gives the strap ends as its
+sources, and the closing run 13 reads 2.09% on VDD and 2.11% on VSS (14.8 mV),
+within the 3% limit.
 
 5 Clocks and port timing
 ========================
@@ -327,19 +326,20 @@ gives its verdict.
 9.2 Sign-off status at the commit named in the README
 -----------------------------------------------------
 
-The closing sign-off run will be entered in Table 9 when it is recorded.
-Until then every row reads "not yet run", and the views in the hand-off
-folder are those of run 11.
+The closing sign-off run 13 judged a clean build whose flow files are those of
+commit 2ba781e, from the project at commit 48543b1, and release 1.0 is built
+from it. Table 9 gives its verdict. The views in the hand-off folder are
+written by ``make handoff`` from that build.
 
-.. table:: Table 9. Closing sign-off run
+.. table:: Table 9. Closing sign-off run (run 13)
 
    ==================== ======================================================
    Item                 Result
    ==================== ======================================================
-   commit               not yet run
-   verdict              not yet run
-   checks passed        not yet run
-   checks open          not yet run
-   setup, hold          not yet run
-   static IR drop       not yet run
+   verdict              SIGNOFF OPEN (not signed off)
+   checks passed        27
+   checks open          drc (M4.W.5 at the turned macros' 24 nm pins, 30
+                        markers in 74 of 369 windows)
+   setup, hold          +7.2 ps at SS, +0.6 ps at FF
+   static IR drop       2.11% (fed at the M7 strap ends)
    ==================== ======================================================
