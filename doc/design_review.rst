@@ -101,14 +101,13 @@ every case.
        lost and the fabric manager waits for ever.                 of the reading side rewinds to the message
                                                                    start.
 
-   C6  The detailed router finds no access point for      high     The router finds the standard cells' access    detailed route (run 11:  partly
+   C6  The detailed router finds no access point for      high     The router finds the standard cells' access    detailed route (run 13:  partly
        any signal pin of a quarter-turned macro, since             points with the macro pins set aside, and      every net wired, 0
        M4 is one-direction only and the kit's VIA45                every macro pin gets a stored access point     markers); DRC of the
        reaches outside the macro, so the block cannot              through a V4 via with its M4 pad across the    GDS (open: M4.W.5 at
-       be routed. The strip is lower than the macros, so           pin. detailed_route runs with -no_pin_access.  the pads)
-       they cannot stand unturned.                                 The pad, 24 nm wide, breaks the deck's 44 nm
-                                                                   width for M4 across its direction; no pad
-                                                                   meets that, the cut's enclosure and the
-                                                                   macro's obstruction at once.
+       be routed. The strip is lower than the macros, so           pin. detailed_route runs with -no_pin_access.  the pins); pad trial
+       they cannot stand unturned.                                 The pin itself, 24 nm wide, breaks the deck's  of runs/macro_pads.rst
+                                                                   44 nm width for M4; four other pad shapes
+                                                                   were refused by the router.
 
    === ================================================== ======== ============================================== ======================== =======
