@@ -117,8 +117,9 @@ a larger hold margin (25 ps) ran out of buffers (run 12); `make
 check-macro-access` runs the router's own pin access and fails, as C6
 describes; chip-level access to the north pins through the hand-off LEF is not
 shown (`doc/integration.rst`, section 2.2); the RTL's own flop arrays start
-with one random value in every entry in the random-start runs. CI took 22.7
-minutes on a clean clone of commit 20180ec with an empty home folder while a
-route shared the machine; its flow part at commit 2ba781e took 11.4 minutes on
-a build with synthesis reused. The recorded sign-off run read a build made in
+with one random value in every entry in the random-start runs. CI took 24.9
+minutes on a clean clone of commit ceb42dc with an empty home folder on an
+otherwise idle machine (synthesis 7.7, floorplan, grid and scan 4.6, global
+placement 10.5, the function checks beside them 9.4), against the 20 aimed
+at. The recorded sign-off run read a build made in
 a clean clone of the repository, linked as build/.
