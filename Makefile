@@ -36,7 +36,7 @@ RTL_FILES := $(shell python3 -c "import json;print(' '.join(json.load(open('desi
 TB_FILES  := $(wildcard tb/models/*.sv) $(wildcard tb/*.sv)
 
 lint:
-	verilator --lint-only -Wall -Wno-DECLFILENAME -Irtl --top-module $(DESIGN) $(RTL_FILES) tb/models/*.sv tests/unit/ICGx1_ASAP7_75t_R.sv
+	verilator --lint-only -Wall -Wno-DECLFILENAME -Irtl --top-module $(DESIGN) $(RTL_FILES) tb/models/*.sv tests/unit/ICGx1_ASAP7_75t_R.sv tests/unit/TIEHIx1_ASAP7_75t_R.sv tests/unit/TIELOx1_ASAP7_75t_R.sv
 
 bench:
 	signoff run $(CONFIG) --only lock,design,bench -j $(THREADS)

@@ -18,6 +18,7 @@
     "rtl/ce_prefix_or.sv",
     "rtl/ce_request_input.sv",
     "rtl/ce_reset_sync.sv",
+    "rtl/ce_revision.sv",
     "rtl/ce_route_cache.sv",
     "rtl/ce_seq_split.sv",
     "rtl/ce_sram_256x128.sv",

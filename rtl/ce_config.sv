@@ -60,10 +60,19 @@ module ce_config
     end
   end
 
+  // Revision byte of the identifier, from tie cells
+  logic [7:0] revision;
+
+  ce_revision #(
+    .REVISION (BLOCK_REVISION)
+  ) u_revision (
+    .revision (revision)
+  );
+
   // Read mux
   always_comb begin
     case (read_address)
-      CFG_ID:             read_data = BLOCK_IDENTIFIER;
+      CFG_ID:             read_data = {BLOCK_IDENTIFIER[31:8], revision};
       CFG_LOOKUP_TIMEOUT: read_data = {24'd0, lookup_timeout_q};
       CFG_LOOKUP_RETRIES: read_data = {28'd0, lookup_retries_q};
       CFG_DEFAULT_RANGE:  read_data = {28'd0, default_range_q};

@@ -67,7 +67,10 @@ package ce_pkg;
   localparam logic [7:0]  CFG_ISN_SEED       = 8'h05;
   localparam logic [7:0]  CFG_STATUS         = 8'h06;
 
+  // The identifier's low byte is the revision, built from tie cells that a
+  // metal-only change can reconnect (ce_revision)
   localparam logic [31:0] BLOCK_IDENTIFIER   = 32'h4345_0001;
+  localparam logic [7:0]  BLOCK_REVISION     = BLOCK_IDENTIFIER[7:0];
 
   // --------------------------------------------------------------------------
   // Table words

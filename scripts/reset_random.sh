@@ -61,7 +61,7 @@ start=$(date +%s)
 if ! verilator --binary --timing --assert --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
        -Wno-UNOPTFLAT -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY --x-initial unique --x-assign unique \
        -j "$jobs" --Mdir "$out/obj" --top-module coronet_ce_tb -o bench -I"$root/tb" -I"$rtl" \
-       "$root"/tb/models/*.sv "$root/tests/unit/ICGx1_ASAP7_75t_R.sv" "${design[@]}" \
+       "$root"/tb/models/*.sv "$root/tests/unit/ICGx1_ASAP7_75t_R.sv" "$root/tests/unit/TIEHIx1_ASAP7_75t_R.sv" "$root/tests/unit/TIELOx1_ASAP7_75t_R.sv" "${design[@]}" \
        "$root/tb/ce_ref_model.sv" "$root/tb/coronet_ce_tb.sv" "$root/tb/start_state.sv" \
        > "$out/build.log" 2>&1 || [ ! -x "$out/obj/bench" ]; then
   grep -m 10 "%Error" "$out/build.log"

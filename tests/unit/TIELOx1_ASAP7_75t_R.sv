@@ -1,0 +1,11 @@
+// ----------------------------------------------------------------------------
+// TIELOx1_ASAP7_75t_R.sv  Behavioural tie cell for lint and unit tests
+// ----------------------------------------------------------------------------
+
+module TIELOx1_ASAP7_75t_R (
+  output logic L
+);
+
+  assign L = 1'b0;
+
+endmodule
