@@ -63,7 +63,7 @@ $(eval $(call stamp,$(STAGE_DIR)/stamps/synth.sha256,$(RTL_SOURCES) flow/config.
 $(eval $(call stamp,$(STAGE_DIR)/stamps/floorplan.sha256,$(STAGE_DIR)/1_synth.v $(SDC) flow/floorplan.tcl $(STAGE_COMMON) build/platform/inputs.sha256))
 $(eval $(call stamp,$(STAGE_DIR)/stamps/pdn.sha256,$(STAGE_DIR)/2_1_floorplan.odb flow/pdn.tcl $(STAGE_COMMON)))
 $(eval $(call stamp,$(STAGE_DIR)/stamps/scan.sha256,$(STAGE_DIR)/2_2_pdn.odb $(SDC) flow/scan.tcl flow/scan_stitch.tcl $(STAGE_COMMON)))
-$(eval $(call stamp,$(STAGE_DIR)/stamps/gplace.sha256,$(STAGE_DIR)/2_3_scan.odb $(SDC) flow/global_place.tcl flow/scan_stitch.tcl $(STAGE_DIR)/stamps/gplace_mode $(STAGE_COMMON)))
+$(eval $(call stamp,$(STAGE_DIR)/stamps/gplace.sha256,$(STAGE_DIR)/2_3_scan.odb $(SDC) flow/global_place.tcl flow/spares.tcl flow/scan_stitch.tcl $(STAGE_DIR)/stamps/gplace_mode $(STAGE_COMMON)))
 
 # The global placement's own stage runs with or without its timing-driven
 # pass, and the mode joins its stamp, so CI's untimed database is redone for
@@ -72,7 +72,7 @@ $(STAGE_DIR)/stamps/gplace_mode: FORCE
 	@mkdir -p $(dir $@)
 	@echo "$(if $(filter 1,$(UNTIMED_GLOBAL_PLACEMENT)),untimed,timing-driven)" > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
-$(eval $(call stamp,$(STAGE_DIR)/stamps/place.sha256,$(STAGE_DIR)/2_3_scan.odb $(SDC) flow/global_place.tcl flow/place.tcl flow/scan_stitch.tcl $(STAGE_COMMON)))
+$(eval $(call stamp,$(STAGE_DIR)/stamps/place.sha256,$(STAGE_DIR)/2_3_scan.odb $(SDC) flow/global_place.tcl flow/spares.tcl flow/place.tcl flow/scan_stitch.tcl $(STAGE_COMMON)))
 $(eval $(call stamp,$(STAGE_DIR)/stamps/cts.sha256,$(STAGE_DIR)/3_place.odb $(SDC) flow/cts.tcl flow/scan_leaf_order.tcl $(STAGE_COMMON)))
 $(eval $(call stamp,$(STAGE_DIR)/stamps/grt.sha256,$(STAGE_DIR)/4_cts.odb $(SDC) flow/global_route.tcl flow/pin_margin.tcl $(STAGE_COMMON)))
 $(eval $(call stamp,$(STAGE_DIR)/stamps/route.sha256,$(STAGE_DIR)/5_1_grt.odb $(SDC) flow/detail_route.tcl flow/pin_access.tcl $(STAGE_COMMON)))

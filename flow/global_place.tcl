@@ -34,6 +34,11 @@ if {[info exists ::env(UNTIMED_GLOBAL_PLACEMENT)] && $::env(UNTIMED_GLOBAL_PLACE
         -timing_driven_net_reweight_overflow $timing_reweight_overflow
 }
 
+# Spare groups and the revision tie pairs go in on the spread placement, so
+# that the spare flops join the chains below and legalization works round
+# the rest
+source [file join [file dirname [info script]] spares.tcl]
+
 # The chains are stitched again on this placement, with the flops behind one
 # clock gate kept together, since links between gated trees took most of the
 # hold buffers

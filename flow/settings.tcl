@@ -163,7 +163,10 @@ set gate_delay_rounds     12
 # Margins of timing repair, in ps. A hold margin of 25 asked for 11,142 hold
 # buffers at the clock tree, stopped at the repair's buffer limit and left
 # 344 endpoints up to 44 ps short at FF (RSZ-0064), so it stays at 15.
-set setup_margin 0
+# With no setup margin, setup after detailed route ended between -3.5 and
+# +15.9 ps, and no Vt swap may follow the route, so setup is repaired to 10
+# ps ahead of it.
+set setup_margin 10
 set hold_margin  15
 
 # ============================================================================
