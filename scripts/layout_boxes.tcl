@@ -19,7 +19,9 @@ box_line $output core [$block getCoreArea] $units
 # Instances by kind
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
-    if {[$master isBlock]} {
+    if {[string match spare_* [$inst getName]] || [string match *u_revision.* [$inst getName]]} {
+        set kind spare
+    } elseif {[$master isBlock]} {
         set kind macro
     } elseif {[string match "TAPCELL*" [$master getName]]} {
         set kind tap

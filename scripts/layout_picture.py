@@ -18,7 +18,12 @@ kinds = {
     "tap": (0x808080, 0x808080),
     "macro": (0x40a040, 0xc0ffc0),
     "pin": (0xff3030, 0xff3030),
+    "spare": (0xff40ff, 0xff40ff),
 }
+
+# Spare cells and the revision ties are a row high, so each is drawn grown
+# by this much to show at the picture's scale
+spare_growth = 1.2
 
 layout = db.Layout()
 layout.dbu = 0.001
@@ -33,7 +38,10 @@ with open(boxes_path) as handle:
         if kind == "die":
             die = db.DBox(x0, y0, x1, y1)
             continue
-        top.shapes(layers[kind]).insert(db.DBox(x0, y0, x1, y1))
+        box = db.DBox(x0, y0, x1, y1)
+        if kind == "spare":
+            box = box.enlarged(spare_growth, spare_growth)
+        top.shapes(layers[kind]).insert(box)
 
 if die is None:
     sys.exit("layout_picture: no die box in " + boxes_path)
@@ -50,7 +58,7 @@ for kind, (frame, fill) in kinds.items():
     properties.source_cellview = index
     properties.frame_color = frame
     properties.fill_color = fill
-    properties.dither_pattern = 0 if kind in ("macro", "pin", "core") else 1
+    properties.dither_pattern = 0 if kind in ("macro", "pin", "core", "spare") else 1
     properties.transparent = kind == "core"
     view.insert_layer(view.end_layers(), properties)
 view.max_hier()
