@@ -62,6 +62,7 @@ module ce_config
 
   // Revision byte of the identifier, from tie cells
   logic [7:0] revision;
+  logic [7:0] revision_q;
 
   ce_revision #(
     .REVISION (BLOCK_REVISION)
@@ -69,10 +70,17 @@ module ce_config
     .revision (revision)
   );
 
+  // The tie cells feed a register rather than the read mux, because the
+  // timer takes their outputs as constants and would leave the mux's other
+  // inputs as unconstrained endpoints
+  always_ff @(posedge clk) begin
+    revision_q <= revision;
+  end
+
   // Read mux
   always_comb begin
     case (read_address)
-      CFG_ID:             read_data = {BLOCK_IDENTIFIER[31:8], revision};
+      CFG_ID:             read_data = {BLOCK_IDENTIFIER[31:8], revision_q};
       CFG_LOOKUP_TIMEOUT: read_data = {24'd0, lookup_timeout_q};
       CFG_LOOKUP_RETRIES: read_data = {28'd0, lookup_retries_q};
       CFG_DEFAULT_RANGE:  read_data = {28'd0, default_range_q};
