@@ -67,7 +67,24 @@ checks-bad: $(VT_DATABASE) $(SCAN_DATABASE) $(CHAIN_REPORT)
 	SOURCE=$(SCAN_DATABASE) TARGET=$(CASES)/bay_rows_cut.odb $(CHECK_OPENROAD) tests/cases/floorplan_bay_rows_cut.tcl
 	$(call expect_failure,check_floorplan_rows,$(STAGE_ENV) FLOORPLAN_DATABASE=$(CHECK_STAGE)/2_1_floorplan.odb DATABASE=$(CASES)/bay_rows_cut.odb $(CHECK_OPENROAD) scripts/check_floorplan.tcl,^FAIL: bay 0 .* row levels have no row)
 	$(call expect_failure,power_sources,openroad -python -exit scripts/power_sources.py $(CHECK_STAGE)/2_2_pdn.odb tests/cases/power_sources_release_1_1.toml check,^FAIL: the feed points of .* disagree with the grid)
-	@echo "checks-bad: 8 checks failed on their bad inputs"
+	openroad -python -exit scripts/base_checksum.py $(CHECK_STAGE)/6_final.odb $(CASES)/base_checksum.txt
+	openroad -python -exit tests/cases/base_checksum_moved_cell.py $(CHECK_STAGE)/6_final.odb $(CASES)/moved_cell.odb
+	$(call expect_failure,base_checksum,openroad -python -exit scripts/base_checksum.py $(CASES)/moved_cell.odb --check $(CASES)/base_checksum.txt,^instances +differs)
+	@echo "checks-bad: 9 checks failed on their bad inputs"
+
+# ============================================================================
+# Base checksums
+# ============================================================================
+
+BASE_RECORD := runs/base_checksum.txt
+
+.PHONY: base-checksum base-checksum-check
+
+base-checksum: $(STAGE_DIR)/6_final.odb
+	openroad -python -exit scripts/base_checksum.py $< $(BASE_RECORD)
+
+base-checksum-check: $(STAGE_DIR)/6_final.odb $(BASE_RECORD)
+	openroad -python -exit scripts/base_checksum.py $< --check $(BASE_RECORD)
 
 # ============================================================================
 # Floorplan picture
