@@ -37,8 +37,10 @@ and cpout_ready, which directly qualify the output register's pop.
    ============== ===== ====== ========= ==================================================
    clk_core       1     in     -         core clock, 900 MHz
    clk_cp         1     in     -         control-plane clock, 400 MHz, asynchronous
-   rst_core_n     1     in     -         core reset, active low, asynchronous input
-   rst_cp_n       1     in     -         control-plane reset, active low, asynchronous input
+   rst_core_n     1     in     clk_core  core reset, active low, asynchronous assertion
+                                         and release, no hold check (section 2.1)
+   rst_cp_n       1     in     clk_cp    control-plane reset, active low, asynchronous
+                                         assertion and release, no hold check (section 2.1)
    req_valid      1     in     clk_core  request valid
    req_data       64    in     clk_core  request word (section 3)
    req_ready      1     out    clk_core  request ready
@@ -52,13 +54,35 @@ and cpout_ready, which directly qualify the output register's pop.
    cpout_valid    1     out    clk_cp    control-plane output word valid
    cpout_data     32    out    clk_cp    control-plane output word (section 6)
    cpout_ready    1     in     clk_cp    control-plane output ready
-   scan_en        1     in     both      scan shift enable, 0 in functional mode
+   scan_en        1     in     both      scan shift enable, 0 in functional mode,
+                                         no hold check (section 2.1)
    scan_in        16    in     both      scan chain inputs (chains 0-14 clk_core, 15 clk_cp)
    scan_out       16    out    both      scan chain outputs
    ============== ===== ====== ========= ==================================================
 
 Both valid/ready interfaces follow the usual rules. A source holds valid and its
 word until the transfer. The block's ready outputs can fall without a transfer.
+
+2.1 Resets and scan enable
+--------------------------
+
+Each reset enters only the first stage of its own two-stage synchronizer
+(section 8), so the chip can assert and release it at any time relative to its
+clock. The block bounds the wire from the reset pin to that first stage to one
+period of the stage's clock, which is 1,111 ps for rst_core_n on clk_core and
+2,500 ps for rst_cp_n on clk_cp. No hold is checked on either wire, because the
+synchronizer takes any arrival. A timing model of the block therefore gives
+each reset a setup arc on its clock and no hold arc. That arc describes only
+the block's own bound. The requirement on the reset itself is its minimum
+length and the order given in section 8.
+
+scan_en selects the shift path of every scan flop and opens every clock gate.
+It must be held at 0 in functional mode. In test it must change only between
+shift cycles, either while both clocks are stopped or at least 10 ns (one shift
+period) before the next rising edge of either clock at the block's pins. The
+block bounds every path from scan_en to 10 ns and checks no hold on it, so a
+timing model of the block gives scan_en a setup arc on each clock and no hold
+arc.
 
 3 Request word
 ==============

@@ -348,6 +348,13 @@ def read_interface(path):
                        "function": function, "line": line, "reserved": set()}
         order.append(name)
 
+    # An input whose function says "no hold check" is held to setup arcs only
+    for name, port in ports.items():
+        port["hold"] = not re.search(r"\bno\s+hold\s+check\b", port["function"])
+        if not port["hold"] and (port["direction"] != "in" or port["clock"] == "-"):
+            raise Unreadable(f"{path}:{port['line']}: {name} has no hold check, "
+                             f"but is not an input on a clock")
+
     # Clocks are the ports that other ports name as their clock
     clocks = sorted({port["clock"] for port in ports.values()} - {"-", "both"})
     for clock in clocks:
@@ -401,7 +408,9 @@ def expected_arcs(port, bit, clocks):
         return ("clock", {}) if port["name"] in clocks else ("asynchronous", {})
     if port["direction"] == "in" and bit in port["reserved"]:
         return "reserved", {}
-    arcs = INPUT_ARCS if port["direction"] == "in" else OUTPUT_ARCS
+    arcs = OUTPUT_ARCS
+    if port["direction"] == "in":
+        arcs = INPUT_ARCS if port["hold"] else ("setup_rising",)
     if port["clock"] == "both":
         if port["bit_clocks"] is not None:
             return "synchronous", {port["bit_clocks"][bit]: set(arcs)}
@@ -626,6 +635,9 @@ def main(arguments):
             if port["clock"] == "both" and port["width"] > 1 and port["bit_clocks"] is None:
                 print(f"note       {name}: the document does not give each bit's clock, "
                       f"so each bit is held to either clock and the bus to both")
+        setup_only = [name for name in interface["order"] if not interface["ports"][name]["hold"]]
+        if setup_only:
+            print(f"note       {', '.join(setup_only)}: no hold check in the document, so setup arcs only")
         if liberty["open_attributes"]:
             lines = liberty["open_attributes"]
             plural = "s end" if len(lines) > 1 else " ends"
