@@ -72,7 +72,7 @@ ci-early: $(STAGE_DIR)/3_1_gplace.odb
 # it, the project's own checks on the routed design. A failing check does not
 # stop the others, and the target fails at the end if any did. SIGNOFF_FLAGS
 # passes --record to the sign-off run of a closing build.
-FINAL_CHECKS := check-floorplan check-crossings check-macro-access check-tracks-final check-vt-final fourstate scan-flush-final
+FINAL_CHECKS := check-floorplan check-crossings check-macro-access check-tracks-final check-vt-final fourstate scan-flush-final check-port-arcs
 
 signoff: final handoff
 	@mkdir -p $(BUILD)

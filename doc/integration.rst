@@ -223,30 +223,33 @@ port is timed on the clock of its chain. The specification names both clocks
 for scan_out without the clock of each bit, so scan_out is checked only for
 one of the two clocks on every bit.
 
-The script finds the three ports of Table 5 at every corner. Their arcs are
-written from the block's own constraints, which bound these ports without a
-hold check, and the specification does not describe that bound.
+Three ports have a setup arc and no hold arc, because the block's constraints
+bound them without a hold check. The Coronet-CE interface specification,
+section 2.1, gives each bound and the rule that the chip must keep, and its
+ports table marks these ports as having no hold check, so the script expects
+setup arcs alone on them. Table 5 gives the cause of each.
 
-.. table:: Table 5. Ports whose arcs differ from the specification (runs 15 and 18, SS, TT and FF)
+.. table:: Table 5. Ports timed without a hold check (runs 15 and 18, SS, TT and FF)
 
-   ========== ================================ =================================== =================================================
-   Port       Liberty                          Specification                       Cause
-   ========== ================================ =================================== =================================================
-   rst_core_n setup_rising on clk_core, no     asynchronous input, no clock        The reset enters the data pin of its
-              hold                                                                 synchronizer's first flop, because no scan flop
-                                                                                   of the kit has an asynchronous reset. The
-                                                                                   constraints bound that wire to one clk_core
-                                                                                   period and check no hold on it.
-   rst_cp_n   setup_rising on clk_cp, no hold  asynchronous input, no clock        The same, bounded to one clk_cp period.
-   scan_en    setup_rising on clk_core and     input on both clocks, so setup and  The constraints check no hold from scan_en,
-              clk_cp, no hold                  hold on each                        because it changes only between shift cycles.
-   ========== ================================ =================================== =================================================
+   ========== ================================ ==================================================================
+   Port       Liberty                          Cause
+   ========== ================================ ==================================================================
+   rst_core_n setup_rising on clk_core         The reset enters the data pin of its synchronizer's first flop,
+                                               because no scan flop of the kit has an asynchronous reset. The
+                                               constraints bound that wire to one clk_core period and check no
+                                               hold on it.
+   rst_cp_n   setup_rising on clk_cp           The same, bounded to one clk_cp period.
+   scan_en    setup_rising on clk_core and     The constraints bound every path from scan_en to one shift period
+              clk_cp                           and check no hold on it, because it changes only between shift
+                                               cycles.
+   ========== ================================ ==================================================================
 
 The setup arcs of the resets describe only the block's bound on the wire to
-the first synchronizer stage. The reset rules of the Coronet-CE interface
-specification, section 8, stay the requirement, and a chip that drives a reset
-asynchronously can set a false path on it. Since the view has no hold arc for
-scan_en, the chip must change scan_en only between shift cycles.
+the first synchronizer stage, and a chip that drives a reset asynchronously
+can set a false path on it. On run 18's views the script passes at SS, TT and
+FF (20 ports each). ``make signoff`` runs it on the build's own hand-off views
+at every corner (``make check-port-arcs``), and the views of a build that
+differ from the specification fail the sign-off target.
 
 The cell's area attribute ends at the line end without a semicolon in every
 view, as OpenSTA writes it. Common Liberty readers accept this, and the script
@@ -377,7 +380,9 @@ lengths in run 18.
 All 16 chains flushed on run 18's final netlist in 965 shift cycles.
 
 In shift mode scan_en is 1 and the scan ports have 2.0 ns of input and output
-delay on the 10 ns clock. In functional mode the chip must hold scan_en at 0.
+delay on the 10 ns clock. In functional mode the chip must hold scan_en at 0,
+and in test it may change scan_en only as the Coronet-CE interface
+specification, section 2.1, allows.
 scan_en also drives the test enable of every clock gate inside the block. The
 chains end on ordinary flops, never on a synchronizer's first stage.
 

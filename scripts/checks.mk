@@ -94,3 +94,19 @@ placed-picture: $(PLACED_DATABASE)
 	mkdir -p $(CHECK_BUILD)
 	DATABASE=$(PLACED_DATABASE) BOXES=$(CHECK_BUILD)/placed_boxes.txt $(CHECK_OPENROAD) scripts/layout_boxes.tcl
 	$(PYTHON_EXE) scripts/layout_picture.py $(CHECK_BUILD)/placed_boxes.txt runs/placed.png 1600
+
+# ============================================================================
+# Hand-off views
+# ============================================================================
+
+.PHONY: check-port-arcs
+
+# Port arcs of every Liberty corner against the interface specification
+ARCS_HANDOFF ?= $(HANDOFF_DIR)
+
+check-port-arcs: $(ARCS_HANDOFF)/SHA256SUMS
+	status=0; \
+	for corner in SS TT FF; do \
+	    python3 scripts/port_arcs.py $(ARCS_HANDOFF)/coronet_ce_$$corner.lib || status=1; \
+	done; \
+	exit $$status
