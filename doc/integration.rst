@@ -128,16 +128,26 @@ block's found no path to ten of those pins. Release 1.1 writes each pin's own
 margin metal into its port and keeps the layer above every signal pin clear
 next to the die edge in the block's route (section 2).
 
-tests/cases/top_access places the block as a macro from its hand-off LEF in a
-test top, joins every signal pin to a top-level pin and routes the top with
-OpenROAD on M2 to M7. ``run.sh HANDOFF_DIR WORK_DIR [OFFSET_UM]`` passes only
-when every pin is reached with no router marker. On run 15's views, with the block on the top's
-track grid, the top's router reached all 493 pins with no marker (1,516
-planar access points on the block's pins). With the block 8, 16 or 24 nm off
-that grid it stopped on one pin each with DRT-0073 (cpout_data[22] at 8 and
-24 nm, clk_core at 16 nm), so chip-level access is shown only on the block's
-track grid. The chip should place the block on its M4 to M7 track grid (a
-multiple of 0.576 um from the top's origin in x and y).
+tests/cases/top_access places the block as a macro in a test top, joins
+every signal pin to a top-level pin and routes the top with OpenROAD on M2 to
+M7. ``make top-access LEF=FILE`` runs it with the block on the top's track grid
+and 8, 16 and 24 nm off that grid in x and y, and it passes only when every pin
+is reached with no router marker at every offset.
+
+On release 1.2's LEF (run 18) the top's router reached all 493 pins with no
+marker on the grid. Off the grid it stopped at 8, 16 and 24 nm with DRT-0073
+(no access point) on req_data[60]. The reserved bits req_data[60] and
+req_data[61] are the only pins that carry no metal of their own in the margin,
+because the block does not connect them. With those two pins left open in the
+top, the other 491 were all reached with no marker at each of the three
+offsets. Release 1.1's LEF had stopped off the grid on cpout_data[22] (8 and
+24 nm) and on clk_core (16 nm).
+
+The chip must therefore place the block on its M4 to M7 track grid, with the
+block's origin a multiple of 0.576 um from the origin of the chip's tracks in x
+and y. That placement is the only one on which every pin was reached in both
+releases. The runs are recorded in the record Pin access from a chip top
+through the LEF, section 5.
 
 3 Pins
 ======

@@ -27,7 +27,7 @@ after eight passes, since its marker count no longer changed after the fourth
 optional offset moves the block off the top's tracks in x and y, so that no
 pin lies on a top track and every pin must be reached through a via.
 
-``run.sh HANDOFF_DIR WORK_DIR [OFFSET_UM]`` prints the router's access-point
+``run.sh BLOCK_LEF WORK_DIR [OFFSET_UM]`` prints the router's access-point
 counts for the block, the pins touched by a routed wire of their own net
 (pins_reached.py) and the router's markers. It passes only when every pin is
 reached with no marker. The count reported 492 of 493 pins, naming
@@ -187,8 +187,106 @@ set-up) reaches
 every pin without a marker. Placed 8 to 24 nm off those tracks, it also needs
 the block routed with flow/pin_margin.tcl.
 
-5 Not run
+5 Release 1.2's LEF
+===================
+
+5.1 Runs
+--------
+
+``make top-access LEF=FILE`` runs the test top on one LEF at each offset of
+TOP_ACCESS_OFFSETS (0, 8, 16 and 24 nm unless set), writes each run into
+build/checks/top_access/OFFSET/ and fails when any offset fails. It was run on
+run 18's hand-off LEF (sha256 afa631bd4114..., as listed in that build's
+SHA256SUMS) at 2 threads, where the runs of section 4 used 4::
+
+   make top-access THREADS=2 LEF=HANDOFF/coronet_ce.lef
+
+OPEN_PINS leaves the named block pins without a net in the top. It was used
+once for each off-grid offset with the two reserved request bits open::
+
+   OPEN_PINS='req_data[60] req_data[61]' THREADS=2 \
+       tests/cases/top_access/run.sh HANDOFF/coronet_ce.lef WORK OFFSET
+
+On the grid the route took 2 min 16 s, 1 min 35 s of it in the detailed
+router. Off the grid the router stopped in pin access after 29 to 84 s::
+
+   [ERROR DRT-0073] No access point for u_block/req_data[60] (coronet_ce).
+
+With the reserved bits open it routed all 491 remaining nets, and its last
+pass ended with no violation, for example at 24 nm::
+
+   block access points: planar 0, via 20263, pins without 0
+   block pins reached: 491 of 491
+   router markers: 0
+
+Table 3 gives the results.
+
+.. table:: Table 3. Test top on release 1.2's LEF (run 18, 2 threads)
+
+   ============================ =========== ================= ===================== ======== ======
+   Pins connected               Offset (nm) Access points     Pins reached          Markers  Result
+                                            planar / via
+   ============================ =========== ================= ===================== ======== ======
+   all 493                      0           31,447 / 24,563   493                   0        pass
+   all 493                      8, 16, 24   \-                stopped on            \-       fail
+                                                              req_data[60]
+   491, req_data[61:60] open    8           0 / 24,244        491                   0        pass
+   491, req_data[61:60] open    16          0 / 24,500        491                   0        pass
+   491, req_data[61:60] open    24          0 / 20,263        491                   0        pass
+   ============================ =========== ================= ===================== ======== ======
+
+5.2 Cause
+---------
+
+req_data[60] and req_data[61] are the only signal pins of release 1.2's LEF
+that hold nothing but the 24 x 96 nm pin rectangle. The block does not connect
+the reserved bits, so there is no metal of their own net for the fix of
+section 3.1 to write into their ports. A neighbour shows the difference::
+
+   PIN req_data[60]      LAYER M5 ;  RECT  100.32 86.304 100.344 86.4 ;
+   PIN req_data[59]      LAYER M5 ;  RECT  99.168 86.304 99.192 86.4 ;
+                         LAYER M5 ;  RECT  99.168 85.32 99.192 86.352 ;
+
+On the grid an M5 track of the top runs through the bare pin, and the router
+reaches it in-plane. Off the grid every pin must be reached through a via, and
+the other 491 pins, each with its own wire of up to 1 um in the margin, were.
+The bare pins are the likely cause, although the runs show only that the
+router found no access point on req_data[60] and that the rest pass without
+the two.
+
+Table 4 sets release 1.2's LEF beside release 1.1's (run 15).
+
+.. table:: Table 4. Test top on the LEFs of releases 1.1 and 1.2, all pins connected
+
+   =========== ================================ ================================
+   Offset (nm) Release 1.1 (run 15)             Release 1.2 (run 18)
+   =========== ================================ ================================
+   0           493 reached, 0 markers, pass     493 reached, 0 markers, pass
+   8           DRT-0073 on cpout_data[22]       DRT-0073 on req_data[60]
+   16          DRT-0073 on clk_core             DRT-0073 on req_data[60]
+   24          DRT-0073 on cpout_data[22]       DRT-0073 on req_data[60]
+   =========== ================================ ================================
+
+The chip must place the block on its track grid, with the block's origin a
+multiple of 0.576 um from the origin of the chip's tracks in x and y. No fix
+was made to the LEF.
+
+5.3 Not run
+-----------
+
+* Release 1.3's LEF has not been run yet.
+* The router stops on the first pin without an access point, so an off-grid
+  run with every pin connected names only req_data[60]. Whether req_data[61]
+  also fails alone was not tried.
+* The offsets 32, 40 and 416 nm of section 4 were not run on release 1.2's
+  LEF, and the runs used 2 threads, not 4.
+* The test top still has no standard cells, supply grid or neighbouring
+  blocks.
+
+6 Not run
 =========
+
+The items below belong to the runs of sections 1 to 4.
 
 * The block was not routed with flow/pin_margin.tcl, so the margin rows of
   Table 2 rest on an edited LEF. A route of the release's clock-tree database

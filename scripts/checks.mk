@@ -99,7 +99,7 @@ placed-picture: $(PLACED_DATABASE)
 # Hand-off views
 # ============================================================================
 
-.PHONY: check-port-arcs
+.PHONY: check-port-arcs top-access
 
 # Port arcs of every Liberty corner against the interface specification
 ARCS_HANDOFF ?= $(HANDOFF_DIR)
@@ -108,5 +108,21 @@ check-port-arcs: $(ARCS_HANDOFF)/SHA256SUMS
 	status=0; \
 	for corner in SS TT FF; do \
 	    python3 scripts/port_arcs.py $(ARCS_HANDOFF)/coronet_ce_$$corner.lib || status=1; \
+	done; \
+	exit $$status
+
+# Test top routed to every pin of a block LEF, once for each offset (um) of
+# the block from the top's track grid
+LEF                ?= $(HANDOFF_DIR)/coronet_ce.lef
+TOP_ACCESS_OFFSETS ?= 0 0.008 0.016 0.024
+
+$(HANDOFF_DIR)/coronet_ce.lef: $(HANDOFF_DIR)/SHA256SUMS
+	@test -f $@
+
+top-access: platform $(LEF)
+	status=0; \
+	for offset in $(TOP_ACCESS_OFFSETS); do \
+	    PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS) \
+	        tests/cases/top_access/run.sh $(LEF) $(CHECK_BUILD)/top_access/$$offset $$offset || status=1; \
 	done; \
 	exit $$status

@@ -2,15 +2,21 @@
 # ----------------------------------------------------------------------------
 # run.sh  Route the test top and count the block pins reached
 # ----------------------------------------------------------------------------
-# run.sh HANDOFF_DIR WORK_DIR [OFFSET_UM]
+# run.sh BLOCK_LEF WORK_DIR [OFFSET_UM]
 # OFFSET_UM moves the block off the top's tracks (0.024 puts every pin half a
 # track off, so it can be reached through a via only). PLATFORM_DIR defaults to
-# the checkout's seven-layer platform and THREADS to 4. The exit status is 0
-# only when every block pin is reached with no router marker.
+# the checkout's seven-layer platform and THREADS to 4. OPEN_PINS leaves the
+# named block pins unconnected. The exit status is 0 only when every connected
+# block pin is reached with no router marker.
 set -euo pipefail
 here=$(cd "$(dirname "$0")" && pwd)
 root=$(cd "$here/../../.." && pwd)
-handoff=$(cd "$1" && pwd)
+if [ ! -f "$1" ]; then
+    echo "no block LEF at $1"
+    echo "result: fail"
+    exit 1
+fi
+lef=$(cd "$(dirname "$1")" && pwd)/$(basename "$1")
 mkdir -p "$2"
 work=$(cd "$2" && pwd)
 offset=${3:-0}
@@ -20,11 +26,12 @@ threads=${THREADS:-4}
 # Place and route
 rm -f "$work/top_access.odb" "$work/top_access_drc.rpt"
 status=0
-HANDOFF_DIR=$handoff WORK_DIR=$work PLATFORM_DIR=$platform BLOCK_OFFSET=$offset \
+BLOCK_LEF=$lef WORK_DIR=$work PLATFORM_DIR=$platform BLOCK_OFFSET=$offset \
     openroad -exit -no_init -threads "$threads" "$here/top_route.tcl" \
     > "$work/top_route.log" 2>&1 || status=$?
 echo "route log: $work/top_route.log (exit $status)"
 grep -m1 'block pins by edge' "$work/top_route.log" || true
+grep '^left open' "$work/top_route.log" || true
 planar=$(sed -n 's/^#macroValidPlanarAp *= *//p' "$work/top_route.log")
 via=$(sed -n 's/^#macroValidViaAp *= *//p' "$work/top_route.log")
 none=$(sed -n 's/^#macroNoAp *= *//p' "$work/top_route.log")

@@ -2,17 +2,17 @@
 # top_route.tcl  Place and route the test top around the block
 # ----------------------------------------------------------------------------
 
-# openroad -exit -no_init -threads 4 top_route.tcl with HANDOFF_DIR, WORK_DIR
+# openroad -exit -no_init -threads 4 top_route.tcl with BLOCK_LEF, WORK_DIR
 # and PLATFORM_DIR set, BLOCK_OFFSET (um) optional
 
 set here         [file dirname [file normalize [info script]]]
-set handoff_dir  $::env(HANDOFF_DIR)
+set block_lef    $::env(BLOCK_LEF)
 set work_dir     $::env(WORK_DIR)
 set platform_dir $::env(PLATFORM_DIR)
 
 read_lef [file join $platform_dir lef asap7_tech_1x_201209.lef]
 read_lef [file join $platform_dir lef asap7sc7p5t_28_R_1x_220121a.lef]
-read_lef [file join $handoff_dir coronet_ce.lef]
+read_lef $block_lef
 read_verilog [file join $here top_access.v]
 link_design top_access
 
@@ -51,6 +51,24 @@ foreach row [$block getRows] {
 
 place_macro -macro_name u_block -location [list $channel $channel] -orientation R0 -exact
 $macro setPlacementStatus FIRM
+
+# OPEN_PINS names block pins that the top leaves without a net, to see which
+# pins fail after the first one that stops the router
+if {[info exists ::env(OPEN_PINS)]} {
+    foreach name $::env(OPEN_PINS) {
+        set iterm [$macro findITerm $name]
+        if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+            error "OPEN_PINS: block pin $name has no net"
+        }
+        set net [$iterm getNet]
+        $iterm disconnect
+        foreach bterm [$net getBTerms] {
+            odb::dbBTerm_destroy $bterm
+        }
+        odb::dbNet_destroy $net
+        puts "left open: $name"
+    }
+}
 
 # ============================================================================
 # Top-level pins
