@@ -128,16 +128,26 @@ block's found no path to ten of those pins. Release 1.1 writes each pin's own
 margin metal into its port and keeps the layer above every signal pin clear
 next to the die edge in the block's route (section 2).
 
-tests/cases/top_access places the block as a macro from its hand-off LEF in a
-test top, joins every signal pin to a top-level pin and routes the top with
-OpenROAD on M2 to M7. ``run.sh HANDOFF_DIR WORK_DIR [OFFSET_UM]`` passes only
-when every pin is reached with no router marker. On run 15's views, with the block on the top's
-track grid, the top's router reached all 493 pins with no marker (1,516
-planar access points on the block's pins). With the block 8, 16 or 24 nm off
-that grid it stopped on one pin each with DRT-0073 (cpout_data[22] at 8 and
-24 nm, clk_core at 16 nm), so chip-level access is shown only on the block's
-track grid. The chip should place the block on its M4 to M7 track grid (a
-multiple of 0.576 um from the top's origin in x and y).
+tests/cases/top_access places the block as a macro in a test top, joins
+every signal pin to a top-level pin and routes the top with OpenROAD on M2 to
+M7. ``make top-access LEF=FILE`` runs it with the block on the top's track grid
+and 8, 16 and 24 nm off that grid in x and y, and it passes only when every pin
+is reached with no router marker at every offset.
+
+On release 1.2's LEF (run 18) the top's router reached all 493 pins with no
+marker on the grid. Off the grid it stopped at 8, 16 and 24 nm with DRT-0073
+(no access point) on req_data[60]. The reserved bits req_data[60] and
+req_data[61] are the only pins that carry no metal of their own in the margin,
+because the block does not connect them. With those two pins left open in the
+top, the other 491 were all reached with no marker at each of the three
+offsets. Release 1.1's LEF had stopped off the grid on cpout_data[22] (8 and
+24 nm) and on clk_core (16 nm).
+
+The chip must therefore place the block on its M4 to M7 track grid, with the
+block's origin a multiple of 0.576 um from the origin of the chip's tracks in x
+and y. That placement is the only one on which every pin was reached in both
+releases. The runs are recorded in the record Pin access from a chip top
+through the LEF, section 5.
 
 3 Pins
 ======
@@ -223,30 +233,33 @@ port is timed on the clock of its chain. The specification names both clocks
 for scan_out without the clock of each bit, so scan_out is checked only for
 one of the two clocks on every bit.
 
-The script finds the three ports of Table 5 at every corner. Their arcs are
-written from the block's own constraints, which bound these ports without a
-hold check, and the specification does not describe that bound.
+Three ports have a setup arc and no hold arc, because the block's constraints
+bound them without a hold check. The Coronet-CE interface specification,
+section 2.1, gives each bound and the rule that the chip must keep, and its
+ports table marks these ports as having no hold check, so the script expects
+setup arcs alone on them. Table 5 gives the cause of each.
 
-.. table:: Table 5. Ports whose arcs differ from the specification (runs 15 and 18, SS, TT and FF)
+.. table:: Table 5. Ports timed without a hold check (runs 15 and 18, SS, TT and FF)
 
-   ========== ================================ =================================== =================================================
-   Port       Liberty                          Specification                       Cause
-   ========== ================================ =================================== =================================================
-   rst_core_n setup_rising on clk_core, no     asynchronous input, no clock        The reset enters the data pin of its
-              hold                                                                 synchronizer's first flop, because no scan flop
-                                                                                   of the kit has an asynchronous reset. The
-                                                                                   constraints bound that wire to one clk_core
-                                                                                   period and check no hold on it.
-   rst_cp_n   setup_rising on clk_cp, no hold  asynchronous input, no clock        The same, bounded to one clk_cp period.
-   scan_en    setup_rising on clk_core and     input on both clocks, so setup and  The constraints check no hold from scan_en,
-              clk_cp, no hold                  hold on each                        because it changes only between shift cycles.
-   ========== ================================ =================================== =================================================
+   ========== ================================ ==================================================================
+   Port       Liberty                          Cause
+   ========== ================================ ==================================================================
+   rst_core_n setup_rising on clk_core         The reset enters the data pin of its synchronizer's first flop,
+                                               because no scan flop of the kit has an asynchronous reset. The
+                                               constraints bound that wire to one clk_core period and check no
+                                               hold on it.
+   rst_cp_n   setup_rising on clk_cp           The same, bounded to one clk_cp period.
+   scan_en    setup_rising on clk_core and     The constraints bound every path from scan_en to one shift period
+              clk_cp                           and check no hold on it, because it changes only between shift
+                                               cycles.
+   ========== ================================ ==================================================================
 
 The setup arcs of the resets describe only the block's bound on the wire to
-the first synchronizer stage. The reset rules of the Coronet-CE interface
-specification, section 8, stay the requirement, and a chip that drives a reset
-asynchronously can set a false path on it. Since the view has no hold arc for
-scan_en, the chip must change scan_en only between shift cycles.
+the first synchronizer stage, and a chip that drives a reset asynchronously
+can set a false path on it. On run 18's views the script passes at SS, TT and
+FF (20 ports each). ``make signoff`` runs it on the build's own hand-off views
+at every corner (``make check-port-arcs``), and the views of a build that
+differ from the specification fail the sign-off target.
 
 The cell's area attribute ends at the line end without a semicolon in every
 view, as OpenSTA writes it. Common Liberty readers accept this, and the script
@@ -377,7 +390,9 @@ lengths in run 18.
 All 16 chains flushed on run 18's final netlist in 965 shift cycles.
 
 In shift mode scan_en is 1 and the scan ports have 2.0 ns of input and output
-delay on the 10 ns clock. In functional mode the chip must hold scan_en at 0.
+delay on the 10 ns clock. In functional mode the chip must hold scan_en at 0,
+and in test it may change scan_en only as the Coronet-CE interface
+specification, section 2.1, allows.
 scan_en also drives the test enable of every clock gate inside the block. The
 chains end on ordinary flops, never on a synchronizer's first stage.
 
