@@ -234,7 +234,7 @@ puts [format "spare groups: %d of %d lattice cells (pitch %.1f um, %.3f um of ro
 # placement put it, so that a metal change moves one connection a cell width
 set bits {}
 foreach inst [$block getInsts] {
-    if {[regexp {u_revision\.g_bit\[(\d+)\]\.u_(hi|lo)$} [$inst getName] -> bit kind]} {
+    if {[regexp {u_revision\.g_bit\\?\[(\d+)\\?\]\.u_(hi|lo)$} [$inst getName] -> bit kind]} {
         dict set bits $bit $kind $inst
     }
 }
@@ -247,7 +247,11 @@ dict for {bit pair} $bits {
     }
     set high [dict get $pair hi]
     set low  [dict get $pair lo]
-    set driver [expr {[[$high findITerm H] getNet] ne "NULL" ? $high : $low}]
+    set driver $low
+    set net [[$high findITerm H] getNet]
+    if {$net ne "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+        set driver $high
+    }
     set other  [expr {$driver eq $high ? $low : $high}]
     lassign [$driver getLocation] want_x want_y
     set width [expr {[[$high getMaster] getWidth] + [[$low getMaster] getWidth]}]
