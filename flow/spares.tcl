@@ -152,6 +152,8 @@ foreach {kind cell} $spare_group {
 }
 
 set groups 0
+set spare_gates {}
+set spare_nets {}
 set report [open [file join $build_dir 3_spares.rpt] w]
 puts $report [format "%-6s %9s %9s  %s" group x_um y_um row]
 for {set line 0} {$line < $lines} {incr line} {
@@ -209,12 +211,8 @@ for {set line 0} {$line < $lines} {incr line} {
         [$flop findITerm SE] connect $scan_enable
         [$flop findITerm CLK] connect $core_clock
 
-        # The flop stays free of dont_touch, since the tree builder stops at a
-        # dont_touch sink; the gates and ties keep their place and size
-        foreach inst $gates {
-            $inst setDoNotTouch 1
-        }
-        $low setDoNotTouch 1
+        lappend spare_gates {*}$gates
+        lappend spare_nets $low
         place_run $row $x $gates FIRM
         place_run $row [expr {$x + $group_width - [[$flop getMaster] getWidth]}] [list $flop] PLACED
         puts $report [format "%-6d %9.3f %9.3f  %s" $groups [expr {double($x) / $dbu}] \
@@ -223,6 +221,17 @@ for {set line 0} {$line < $lines} {incr line} {
     }
 }
 close $report
+
+# Supplies first, since global_connect passes over dont_touch instances. The
+# flop stays free of dont_touch, because the tree builder stops at a
+# dont_touch sink, while the gates and ties keep their place and size.
+global_connect
+foreach inst $spare_gates {
+    $inst setDoNotTouch 1
+}
+foreach net $spare_nets {
+    $net setDoNotTouch 1
+}
 puts [format "spare groups: %d of %d lattice cells (pitch %.1f um, %.3f um of row each)" \
     $groups [expr {$lines * $columns}] $spare_pitch [expr {double($group_width) / $dbu}]]
 
