@@ -45,12 +45,14 @@ if [ -n "$NETLIST" ]; then
     exit 1
   }
   design=("$NETLIST" "$out/cells.v")
+else
+  design+=("$root/tests/unit/TIEHIx1_ASAP7_75t_R.sv" "$root/tests/unit/TIELOx1_ASAP7_75t_R.sv")
 fi
 
 # The kit's clock gate has no Icarus model of its own, so the behavioural one
 # of the unit tests stands in
 if ! iverilog -g2012 -o "$out/fourstate.vvp" -s fourstate_tb -I "$rtl" "${design[@]}" \
-       "$root"/tb/models/*.sv "$root/tests/unit/ICGx1_ASAP7_75t_R.sv" "$root/tests/unit/TIEHIx1_ASAP7_75t_R.sv" "$root/tests/unit/TIELOx1_ASAP7_75t_R.sv" "$root/tb/fourstate_tb.sv" \
+       "$root"/tb/models/*.sv "$root/tests/unit/ICGx1_ASAP7_75t_R.sv" "$root/tb/fourstate_tb.sv" \
        >> "$log" 2>&1; then
   grep -i "error" "$log" | head -20
   echo "FAIL: fourstate bench does not build (see $log)"
