@@ -504,7 +504,9 @@ word.
    ======= ================ ======= ======== ====================================================
    Address Name             Bits    Reset    Function
    ======= ================ ======= ======== ====================================================
-   0x00    ID               31:0    43450001 read-only block identifier
+   0x00    ID               31:0    43450001 read-only block identifier, whose bits [7:0]
+                                             are the revision (0x01 in this release,
+                                             programmable in metal)
    0x01    LOOKUP_TIMEOUT   7:0     64       lookup time-out in units of 16 cycles (0 acts as 1)
    0x02    LOOKUP_RETRIES   3:0     3        resends before a lookup is given up
    0x03    DEFAULT_RANGE    3:0     10       range exponent written by the sweep

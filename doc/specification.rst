@@ -612,3 +612,18 @@ outline that the frozen RTL gives at 52% starting utilization is recorded in
 "Outline at RTL freeze" and in section 7. A later change to rtl/ needs a reason from a report, a review finding or a failing
 test, named in its commit message and in the review table. Coverage (90% of
 lines and branches) runs in CI with the bench and mutants.
+
+Release 1.3 makes one change to the frozen RTL. The low byte of the
+identifier, the revision, is no longer a constant. Each of its bits is driven
+by one of two kit tie cells behind the wrapper ce_revision, a TIEHIx1 (u_hi)
+and a TIELOx1 (u_lo), both kept, and the REVISION parameter selects the one
+that drives the bit. The layout places the two cells of a bit side by side in
+one row, so that a later change in metal and via layers alone can flip the bit
+by moving one connection, with no new base mask. Release 1.3 reads revision
+0x01, and release 1.4 will set it to 0x02 in this way.
+
+The timer takes the tie outputs as constants, and fed straight into the read
+mux they would leave five of its inputs as unconstrained endpoints. The
+revision is therefore captured in a register of its own before the read mux.
+That register has no reset and is loaded at every clk_core edge, so the byte
+is valid after the first clk_core edge of the power-up reset.
