@@ -10,12 +10,15 @@ read_db $::env(SOURCE)
 set db    [ord::get_db]
 set block [ord::get_db_block]
 
-# Every second RVT logic cell takes its SLVT twin of the same size and pins
+# Every second RVT logic cell takes its SLVT twin of the same size and pins.
+# The database refuses a new master for a dont_touch cell (the spares and
+# revision ties), so those keep theirs.
 set swapped 0
 set index   0
 foreach inst [$block getInsts] {
     set name [[$inst getMaster] getName]
-    if {![regexp {^(\w+)_ASAP7_75t_R$} $name -> base] || [regexp {^(TAPCELL|FILLER|DECAP)} $name]} {
+    if {![regexp {^(\w+)_ASAP7_75t_R$} $name -> base] || [regexp {^(TAPCELL|FILLER|DECAP)} $name]
+            || [$inst isDoNotTouch]} {
         continue
     }
     if {[incr index] % 2 != 0} {
