@@ -488,6 +488,117 @@ if {$misplaced > 0} {
 }
 
 # ============================================================================
+# Revision tie pairs
+# ============================================================================
+
+# A metal-only change flips a revision bit by moving its one connection from
+# one tie cell to the other, so both cells must stay, fixed and kept, in one
+# row within reach of each other
+set revision_bits    8
+set tie_gap_limit    1.0
+set tie_pins         {hi H lo L}
+set tie_statuses     {FIRM LOCKED}
+
+set ties {}
+foreach inst [$block getInsts] {
+    set name [string map {\\ {}} [$inst getName]]
+    if {[regexp {u_config\.u_revision\.g_bit\[(\d+)\]\.u_(hi|lo)$} $name -> bit kind]} {
+        dict set ties $bit $kind $inst
+    }
+}
+
+set revision 0
+set revision_failures 0
+for {set bit 0} {$bit < $revision_bits} {incr bit} {
+    set problems {}
+    set drivers  {}
+    set cells    {}
+    foreach {kind pin} $tie_pins {
+        if {![dict exists $ties $bit $kind]} {
+            lappend problems "no u_$kind"
+            continue
+        }
+        set inst [dict get $ties $bit $kind]
+        lappend cells $inst
+        if {![$inst isDoNotTouch]} {
+            lappend problems "u_$kind not dont_touch"
+        }
+        if {[$inst getPlacementStatus] ni $tie_statuses} {
+            lappend problems "u_$kind is [$inst getPlacementStatus], not FIRM or LOCKED"
+        }
+
+        # A tie cell drives the bit when its net has a load, and then it must
+        # be that net's only driver
+        set net [[$inst findITerm $pin] getNet]
+        if {$net eq "NULL"} {
+            continue
+        }
+        set loads   [llength [$net getBTerms]]
+        set sources 0
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal]} {
+                incr loads
+            } elseif {[$iterm isOutputSignal]} {
+                incr sources
+            }
+        }
+        set shared "net [$net getName] has $sources drivers"
+        if {$loads > 0} {
+            lappend drivers $kind
+            if {$sources != 1 && $shared ni $problems} {
+                lappend problems $shared
+            }
+        }
+    }
+    if {[llength $drivers] != 1} {
+        lappend problems "driven by [llength $drivers] tie cells"
+    } elseif {$drivers eq "hi"} {
+        set revision [expr {$revision | (1 << $bit)}]
+    }
+
+    # Side by side in one row, site-aligned, edge to edge within the limit
+    set where ""
+    if {[llength $cells] == 2} {
+        lassign [lsort -command {apply {{a b} {expr {[[$a getBBox] xMin] - [[$b getBBox] xMin]}}}} $cells] left right
+        set rows_found {}
+        foreach inst $cells {
+            set box   [$inst getBBox]
+            set found ""
+            foreach row [$block getRows] {
+                set row_box [$row getBBox]
+                if {[$box yMin] == [$row_box yMin] && [$box xMin] >= [$row_box xMin] && [$box xMax] <= [$row_box xMax]
+                        && ([$box xMin] - [$row_box xMin]) % [[$row getSite] getWidth] == 0} {
+                    set found [$row getName]
+                    break
+                }
+            }
+            lappend rows_found $found
+        }
+        set gap [expr {([[$right getBBox] xMin] - [[$left getBBox] xMax]) / double($dbu)}]
+        if {"" in $rows_found || [lindex $rows_found 0] ne [lindex $rows_found 1]} {
+            lappend problems "not site-aligned in one row ([join [lmap row $rows_found {expr {$row eq "" ? "off row" : $row}}] {, }])"
+        }
+        if {$gap < 0} {
+            lappend problems [format "the cells overlap by %.3f um" [expr {-$gap}]]
+        } elseif {$gap > $tie_gap_limit} {
+            lappend problems [format "%.3f um apart, %.1f um allowed" $gap $tie_gap_limit]
+        }
+        set where [format "%s at %.3f %.3f um, %.3f um apart" [lindex $rows_found 0] \
+            [expr {[[$left getBBox] xMin] / double($dbu)}] [expr {[[$left getBBox] yMin] / double($dbu)}] $gap]
+    }
+
+    if {[llength $problems] > 0} {
+        incr revision_failures
+        fail "revision bit $bit: [join $problems {, }]"
+    } else {
+        pass "revision bit $bit: u_$drivers drives, $where"
+    }
+}
+if {$revision_failures == 0} {
+    pass [format "revision 0x%02x from the tie cells" $revision]
+}
+
+# ============================================================================
 # Scan chains
 # ============================================================================
 

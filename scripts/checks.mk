@@ -66,11 +66,15 @@ checks-bad: $(VT_DATABASE) $(SCAN_DATABASE) $(CHAIN_REPORT)
 	$(call expect_failure,check_floorplan_stack,$(STAGE_ENV) FLOORPLAN_DATABASE=$(CHECK_STAGE)/2_1_floorplan.odb DATABASE=$(CASES)/banks_abutting.odb $(CHECK_OPENROAD) scripts/check_floorplan.tcl,^FAIL: .*u_conn_sram1.* stands 0.000 um above)
 	SOURCE=$(SCAN_DATABASE) TARGET=$(CASES)/bay_rows_cut.odb $(CHECK_OPENROAD) tests/cases/floorplan_bay_rows_cut.tcl
 	$(call expect_failure,check_floorplan_rows,$(STAGE_ENV) FLOORPLAN_DATABASE=$(CHECK_STAGE)/2_1_floorplan.odb DATABASE=$(CASES)/bay_rows_cut.odb $(CHECK_OPENROAD) scripts/check_floorplan.tcl,^FAIL: bay 0 .* row levels have no row)
+	SOURCE=$(SCAN_DATABASE) TARGET=$(CASES)/revision_tie_removed.odb $(CHECK_OPENROAD) tests/cases/floorplan_revision_tie_removed.tcl
+	$(call expect_failure,check_floorplan_tie_removed,$(STAGE_ENV) FLOORPLAN_DATABASE=$(CHECK_STAGE)/2_1_floorplan.odb DATABASE=$(CASES)/revision_tie_removed.odb $(CHECK_OPENROAD) scripts/check_floorplan.tcl,^FAIL: revision bit 0: no u_(hi|lo))
+	SOURCE=$(SCAN_DATABASE) TARGET=$(CASES)/revision_tie_apart.odb $(CHECK_OPENROAD) tests/cases/floorplan_revision_tie_apart.tcl
+	$(call expect_failure,check_floorplan_tie_apart,$(STAGE_ENV) FLOORPLAN_DATABASE=$(CHECK_STAGE)/2_1_floorplan.odb DATABASE=$(CASES)/revision_tie_apart.odb $(CHECK_OPENROAD) scripts/check_floorplan.tcl,^FAIL: revision bit 5: 20\.[0-9]+ um apart)
 	$(call expect_failure,power_sources,openroad -python -exit scripts/power_sources.py $(CHECK_STAGE)/2_2_pdn.odb tests/cases/power_sources_release_1_1.toml check,^FAIL: the feed points of .* disagree with the grid)
 	openroad -python -exit scripts/base_checksum.py $(CHECK_STAGE)/6_final.odb $(CASES)/base_checksum.txt
 	openroad -python -exit tests/cases/base_checksum_moved_cell.py $(CHECK_STAGE)/6_final.odb $(CASES)/moved_cell.odb
 	$(call expect_failure,base_checksum,openroad -python -exit scripts/base_checksum.py $(CASES)/moved_cell.odb --check $(CASES)/base_checksum.txt,^instances +differs)
-	@echo "checks-bad: 9 checks failed on their bad inputs"
+	@echo "checks-bad: 11 checks failed on their bad inputs"
 
 # ============================================================================
 # Base checksums
