@@ -297,3 +297,56 @@ The twelve runs of the bench took 23.0 s together (the sign-off build, seed
 1, four at a time), against the bench's limit of 40 s. The gate-level runs
 (gatesim) were not made, since they need the flow's netlists.
 ``make reset-random`` is not part of CI.
+
+7 Release 1.3 function checks
+=============================
+
+Release 1.3 takes the revision byte of the identifier from tie cells, as
+section 14 of the specification describes, and registers it before the read
+mux. The testbench was not changed. Its reference model expects the
+identifier 0x43450001, and every CFG_DATA of ID is compared with it.
+``signoff run signoff/coronet_ce.toml --only lock,design,bench,coverage,mutants
+-j 4 --out /var/cache/r13rev_signoff`` on the RTL of commit 9637dd4 gave the
+results in Table 9, together with the project's own function checks.
+
+.. table:: Table 9. Function checks of release 1.3
+
+   ================ ========= =============================================================
+   Check            Verdict   Note
+   ================ ========= =============================================================
+   lock             pass      2 of 2
+   design           pass      14 of 14
+   bench            pass      16 of 16, req_per_cycle 0.8651, hit_latency_cycles 7
+   coverage         pass      lines 99.84% (1,245 of 1,247), branches 99.57% (458 of 460)
+   mutants          pass      30 of 30 caught, control 19 of 20, survivor 92 as before
+   fourstate        pass      RTL, no control output unknown after reset
+   reset-random     pass      24 of 24 runs, seeds 1 to 6
+   unit tests       pass      6 of 6
+   ================ ========= =============================================================
+
+The twelve runs of the bench took 17.0 s together (the sign-off build, seed
+1, four at a time). No mutant was drawn inside ce_revision, whose only logic
+is the choice of tie cell by the parameter. Mutant 5 holds bit 4 of the read
+address at 1 in the read mux's ID row and is caught by config.
+
+Two faults were injected by hand on copies of the repository outside the
+project and judged by ``signoff run signoff/coronet_ce.toml --only
+design,bench -j 4``. F4 makes ce_revision pick the other tie cell of every
+bit. F5 sets BLOCK_REVISION to 0x02, as release 1.4 will. Table 10 gives the
+results.
+
+.. table:: Table 10. Faults of the revision byte
+
+   ====== ============ ===========================================================
+   Fault  Bench        First error in config
+   ====== ============ ===========================================================
+   F4     13 of 16     CFG_DATA address 00 data 434500fe, expected data 43450001
+   F5     13 of 16     CFG_DATA address 00 data 43450002, expected data 43450001
+   ====== ============ ===========================================================
+
+In both, the runs config, core_reset and both_resets,reset_crossings fail,
+since each reads ID. The gate-level runs (gatesim) were not made. The
+four-state check was run on the RTL only, because with a netlist
+scripts/fourstate.sh does not build on this commit: the tie-cell models of
+the unit tests are compiled beside the Liberty models of the same cells, and
+Icarus stops on TIEHIx1_ASAP7_75t_R declared twice.
