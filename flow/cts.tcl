@@ -121,13 +121,13 @@ foreach iterm $sinks {
 set centre_net $driven
 
 # ============================================================================
-# Clock gate tree
+# Clock gate root
 # ============================================================================
 
 # A gate at a leaf of the register tree makes every register behind it trail
-# the others by the gate and its own tree. The gates hang on a shallower tree
-# of their own from the centre instead, and each gate is delayed once the
-# trees exist, so that its registers meet the mean of the ungated ones.
+# the others by the gate and its own tree. The gates hang on feeds of their
+# own from the centre instead, and each gate is delayed once the trees exist,
+# so that its registers meet the mean of the ungated ones.
 set gate_root [odb::dbInst_create $block $master clk_core_gate_root]
 $gate_root setLocation [expr {$centre_x - $width / 2}] [expr {$trunk_y + $height / 2}]
 $gate_root setPlacementStatus PLACED
@@ -143,16 +143,22 @@ foreach iterm [$centre_net getITerms] {
         lappend gates [$iterm getInst]
     }
 }
-puts "clock gates on their own tree: [llength $gates]"
+puts "clock gates on their own feeds: [llength $gates]"
 
 # ============================================================================
 # Trees
 # ============================================================================
 
 # Every gated net is named, since the builder leaves a net that is not named
-# without a tree. Dummy loads are left out because the builder picks a
+# without a tree. The gate feeds are left out, so the builder builds nothing
+# above the gates. Dummy loads are left out because the builder picks a
 # CKINVDC cell that has no LEF in the kit (CTS-0118).
-set tree_nets [concat $centre_net $gates_net [gated_nets $gates_net] $cp_net [gated_nets $cp_net]]
+set tree_nets [list $centre_net]
+foreach gate $gates {
+    set gated [[$gate findITerm GCLK] getNet]
+    lappend tree_nets $gated {*}[gated_nets $gated]
+}
+lappend tree_nets $cp_net {*}[gated_nets $cp_net]
 puts "clock nets for the builder: [llength $tree_nets]"
 
 # The builder splits the names at blanks, so they are passed without Tcl braces
@@ -161,6 +167,81 @@ clock_tree_synthesis -clk_nets [join [lmap net $tree_nets {$net getName}] " "] \
     -sink_clustering_enable -sink_clustering_size $sink_cluster_size \
     -sink_clustering_max_diameter $sink_cluster_diameter \
     -repair_clock_nets -dont_use_dummy_load
+
+# ============================================================================
+# Clock gate feeds
+# ============================================================================
+
+# Gates whose box spans no more than this (width plus height, um) share a feed
+set gate_group_size 30.0
+
+# The builder's tree over these few, scattered gates stopped two levels down
+# in the middle of the core, and the far-sink copies then hung the gates on
+# wires of up to 140 um. In run 18 that put the descriptor FIFO's registers
+# 40 ps after the ungated mean at FF, which the delay rounds cannot take back.
+# Each group of nearby gates gets a feed buffer at the centre of its box
+# instead, reached from the gate root through repeaters no farther apart than
+# the trunk's buffers. The builder moves every gate to the middle of its
+# registers, so the groups are formed after it.
+
+# Groups of nearby gates, filled west to east
+set group_limit [expr {round($gate_group_size * $dbu)}]
+set gate_groups {}
+foreach gate [lsort -command {apply {{a b} {
+        expr {[lindex [$a getLocation] 0] - [lindex [$b getLocation] 0]}}}} $gates] {
+    lassign [[$gate findITerm CLK] getAvgXY] found x y
+    set placed 0
+    for {set i 0} {$i < [llength $gate_groups]} {incr i} {
+        lassign [lindex $gate_groups $i] x0 x1 y0 y1 members
+        set nx0 [expr {min($x0, $x)}]
+        set nx1 [expr {max($x1, $x)}]
+        set ny0 [expr {min($y0, $y)}]
+        set ny1 [expr {max($y1, $y)}]
+        if {($nx1 - $nx0) + ($ny1 - $ny0) <= $group_limit} {
+            lset gate_groups $i [list $nx0 $nx1 $ny0 $ny1 [concat $members $gate]]
+            set placed 1
+            break
+        }
+    }
+    if {!$placed} {
+        lappend gate_groups [list $x $x $y $y [list $gate]]
+    }
+}
+
+# Feed chains from the gate root
+lassign [[$gate_root findITerm $output] getAvgXY] found root_x root_y
+set feed_heads {}
+set group 0
+foreach entry $gate_groups {
+    lassign $entry x0 x1 y0 y1 members
+    set feed_x   [expr {($x0 + $x1) / 2}]
+    set feed_y   [expr {($y0 + $y1) / 2}]
+    set distance [expr {double(abs($feed_x - $root_x) + abs($feed_y - $root_y)) / $dbu}]
+    set hops     [expr {max(1, int(ceil($distance / $trunk_spacing)))}]
+    set driven   $gates_net
+    for {set hop 1} {$hop <= $hops} {incr hop} {
+        set x [expr {$root_x + ($feed_x - $root_x) * $hop / $hops}]
+        set y [expr {$root_y + ($feed_y - $root_y) * $hop / $hops}]
+        set inst [odb::dbInst_create $block $master clk_core_gate_feed_${group}_$hop]
+        $inst setLocation [expr {$x - $width / 2}] [expr {$y - $height / 2}]
+        $inst setPlacementStatus PLACED
+        if {$hop == 1} {
+            lappend feed_heads $inst $members
+        }
+        [$inst findITerm $input] connect $driven
+        set driven [odb::dbNet_create $block clk_core_gate_feed_net_${group}_$hop]
+        $driven setSigType CLOCK
+        [$inst findITerm $output] connect $driven
+    }
+    foreach gate $members {
+        set clock_pin [$gate findITerm CLK]
+        $clock_pin disconnect
+        $clock_pin connect $driven
+    }
+    puts [format "gate feed %d: %d gates at (%.1f, %.1f) um, %.1f um from the root in %d hops" $group \
+        [llength $members] [expr {double($feed_x) / $dbu}] [expr {double($feed_y) / $dbu}] $distance $hops]
+    incr group
+}
 
 # ============================================================================
 # Macro clock pins on the register tree
@@ -421,6 +502,25 @@ foreach gate $gates {
     dict set behind [$gate getName] [registers_below [[$gate findITerm GCLK] getNet]]
 }
 set ungated [registers_below $centre_net]
+
+# A feed whose registers arrive late by more than half a buffer starts on the
+# trunk net ahead of the gate root instead, which saves it one buffer
+set arrivals [core_arrivals]
+set target   [mean_of $arrivals $ungated]
+foreach {head members} $feed_heads {
+    set registers {}
+    foreach gate $members {
+        lappend registers {*}[dict get $behind [$gate getName]]
+    }
+    set late [expr {[mean_of $arrivals $registers] - $target}]
+    if {$late > $gate_delay_step / 2} {
+        set head_input [$head findITerm $input]
+        $head_input disconnect
+        $head_input connect $centre_feed
+        puts [format "%s: registers %.1f ps late, fed from the trunk" [$head getName] $late]
+    }
+}
+estimate_parasitics -placement
 
 # Each round adds one buffer ahead of every gate whose registers still arrive
 # early by more than half a buffer
