@@ -12,8 +12,9 @@ Design review
 The architecture was reviewed before design work by reviewers who had only the
 requirements and the architecture plan. They worked concrete cases through it,
 recomputed its budgets and reported the faults that they could show. These are
-R1 to R11, R12 and R13 were added for the floorplan of release 1.1, and R14
-to R17 for the grid revision of release 1.2.
+R1 to R11, R12 and R13 were added for the floorplan of release 1.1, R14
+to R17 for the grid revision of release 1.2, and R18 to R22 for the spare
+cells of release 1.3 and the metal-only change planned as release 1.4.
 Cases C1 to C4 were found later by reading the design, C5 by the protocol
 model, C6 by the first routing run and C7 by the closing run of release
 1.1, and each was checked as its row notes. Runs are named by their testbench names (+test=...),
@@ -155,5 +156,33 @@ every case.
        make target rebuilds; new straps would get no               grid database and stops when the final         release 1.1's list
        feed, and a moved strap stops the check.                    database's strap ends disagree with it.        (checks-bad); ir of
                                                                                                                   closing run 19
+
+   R18 Spare flops on no chain, with scan-in and scan     high     Spare flops are inserted after the scan swap   scan flush of the final  planned
+       enable tied low: before the scan swap they stop             with data tied low, scan enable on scan_en and netlist; floorplan
+       the scan stage, after it both stitchers chain them          clock on clk_core, are not dont_touch, and are check; early sign-off
+       and they load 0 in shift, so the flush fails;               chained like any other flop. The first         run (structure, equiv,
+       skipped, full scan is broken.                               database with spares went through structure,   rtl, gatesim)
+                                                                   equiv, rtl and gatesim.
+
+   R19 A spare lattice of fixed rows meets the generation medium   The lattice is found from the rows left after  check_placement and the  planned
+       table with its halos and pin-edge strip, so groups          halos, strips and macros, and each lattice     placement check of the
+       land on the macro or in the hold-buffer strip.              cell takes the free stretch nearest its centre closing run; placed
+                                                                   (54 groups).                                   picture with spares
+
+   R20 A metal-only change made in the RTL in place, with high     Release 1.3 closes with margin before detailed checksum comparison in   planned
+       a committed netlist, on a base whose post-route Vt          route and makes no post-route swap. Its record release 1.4's build;
+       swaps follow the route, breaks the ECO rule and             gives checksums of instances, outline and      frozen check of its
+       cannot be rebuilt.                                          pins, and wires. Release 1.4 applies a patch   sign-off run
+                                                                   in eco/ to a copy and runs its script on the
+                                                                   rebuilt base.
+
+   R21 A base rebuilt without wires reroutes every net,   medium   The ECO destroys and reroutes only the changed release 1.3's stage      planned
+       and a route that lands below zero has no repair             nets on the rebuilt routed base, and release   table; release 1.4's
+       once Vt swaps are barred.                                   1.3 closes with about 15 ps of setup and 10 ps frozen figures and slack
+                                                                   of FF hold after detailed route.
+
+   R22 A frozen check started from release 1.4's own base medium   The frozen start is the database rebuilt from  frozen check of release  planned
+       passes a shifted outline or pin.                            release 1.3's sources, whose checksum must     1.4; checksum comparison
+                                                                   match release 1.3's record.
 
    === ================================================== ======== ============================================== ======================== =======

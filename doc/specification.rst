@@ -376,6 +376,30 @@ in the Coronet-CE integration notes, section 3.
 
 Every port is registered next to its pin.
 
+The block carries spare cells for a later change in metal and via layers
+only. flow/spares.tcl places them after global placement and before the
+chains are stitched. The core is divided into a lattice of 19 by 4 cells of
+about 20 x 21 um, and each lattice cell gets one group on the free stretch of
+row nearest its centre, once the macros with their halos, the soft strips
+beside the pin edges, the taps and the earlier groups are taken out. The other
+22 lattice cells lie on macro columns, so the block has 54 groups. A group is
+one row of 16 cells, 6.318 um long: two INVx2, two BUFx2, two NAND2x1, two
+NOR2x1, one each of AND2x2, OR2x2, XOR2x1, AOI22x1 and OAI22x1, a TIELO and a
+TIEHI, all of the regular threshold that most of the logic uses, and one
+SDFHx1 of the low threshold, the scan flop of every register in the design.
+That is 864 cells and 92.1 um2, about 1% of the cell area. Every spare input
+is tied low to its group's TIELO and every output is open. The gates, the tie
+cells and the tie nets are dont_touch and placed firm, so no repair resizes,
+buffers or moves them, and fill goes round them. The spare flop is left free
+of dont_touch, because the clock-tree builder stops at a dont_touch sink. Its
+data is tied low, its scan enable is on scan_en and its clock on clk_core's
+ungated net, so the tree balances it like any register and the stitching
+puts it on a chain. Spare cells are named spare_G_KIND, where G is the group
+and KIND one of inv0, inv1, buf0, buf1, nand0, nand1, nor0, nor1, and, or,
+xor, aoi22, oai22, flop, tielo and tiehi. The two tie cells of each revision
+bit (section 14) stand side by side, firm and dont_touch, in the row nearest
+to where global placement put the driving one.
+
 8 Power grid
 ============
 
@@ -445,10 +469,18 @@ crosses the columns on M6 and M7, since M4 is blocked over the macros, and
 the tree builder balances those branches with the local ones.
 
 From the middle the tool's tree builder makes an H-tree over the registers,
-clustered in groups of up to 20 sinks within 40 um, on M5 wire. Clock gates hang
-on a shallower tree of their own, and each gate whose registers arrive early is
-delayed by buffers ahead of it until they meet the mean of the ungated
-registers (385.4 ps at SS in run 10's clock-tree stage). A sink more than 15 um
+clustered in groups of up to 20 sinks within 40 um, on M5 wire. The clock
+gates take no part in that tree. Gates that lie within 30 um of each other
+(width plus height of their box) share a feed buffer placed among them, which
+is reached from the gate root in the middle through repeaters no more than
+60 um apart, the trunk's spacing. A feed whose registers still arrive late by
+more than half a delay step starts on the trunk ahead of the gate root. Each
+gate whose registers arrive early is then delayed by buffers ahead of it
+until they meet the mean of the ungated registers. In release 1.2 the
+builder's own tree over the 32 gates stopped two levels down in the middle of
+the core, and the far-sink copies hung the descriptor FIFO's gates on wires
+of up to 140 um, so its entries were clocked 86 ps after the ungated commit
+registers that feed them and set hold at FF (+3.8 ps in sign-off run 19). A sink more than 15 um
 from its leaf driver moves to a copy of that driver placed among such sinks.
 The SRAM clock pins are taken off the tree builder's macro tree and joined to
 the nearest leaf of the register tree, so each macro is clocked with its
@@ -468,7 +500,7 @@ final database.
    register tree   6,186 sinks in 310 clusters, 5 levels of branching, 6 buffers deep
    leaf drivers    BUFx12 throughout (460 raised from smaller buffers)
    far sinks       1,218 sinks over 15 um from their driver moved to 330 copies of it
-   clock gates     32 ICGx1 on a tree of their own from a BUFx12 near the middle
+   clock gates     32 ICGx1 on feeds of their own from a BUFx12 near the middle
    gate delays     39 BUFx2 ahead of the gates whose registers arrived early
    SRAM clock pins nearest leaf of the register tree, 3.3 to 55.6 um from its driver
    clk_cp tree     658 sinks in 33 clusters, 3 buffers deep, at the south-west
