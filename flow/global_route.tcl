@@ -51,14 +51,9 @@ global_route -start_incremental
 detailed_placement -max_displacement $detail_max_displacement
 route_or_stop design -end_incremental
 
-# Detailed routing took 7.9 ps of FF hold in run 18 (+11.7 ps here, +3.8 ps
-# after it), and no Vt swap may follow the route, so hold is repaired here to
-# a wider margin than at the clock tree
-set route_hold_margin 25
-
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $setup_margin -verbose
-repair_timing -hold -setup_margin $setup_margin -hold_margin $route_hold_margin -verbose
+repair_timing -hold -setup_margin $setup_margin -hold_margin $hold_margin -verbose
 
 # Timing repair leaves some slew faults on wide nets (run 6: 45 pins up to
 # 17 ps over the limit on a net of 107 loads), so the design is repaired again
@@ -69,7 +64,7 @@ repair_design -slew_margin $electrical_margin -cap_margin $electrical_margin
 # sequence split, which ended global route 93.7 ps short. Setup and hold are
 # therefore repaired once more before the last route.
 repair_timing -setup -setup_margin $setup_margin -verbose
-repair_timing -hold -setup_margin $setup_margin -hold_margin $route_hold_margin -verbose
+repair_timing -hold -setup_margin $setup_margin -hold_margin $hold_margin -verbose
 global_route -start_incremental
 detailed_placement -max_displacement $detail_max_displacement
 route_or_stop timing -end_incremental
