@@ -157,29 +157,30 @@ every case.
        feed, and a moved strap stops the check.                    database's strap ends disagree with it.        (checks-bad); ir of
                                                                                                                   closing run 19
 
-   R18 Spare flops on no chain, with scan-in and scan     high     Spare flops are inserted after the scan swap   scan flush of the final  planned
-       enable tied low: before the scan swap they stop             with data tied low, scan enable on scan_en and netlist; floorplan
-       the scan stage, after it both stitchers chain them          clock on clk_core, are not dont_touch, and are check; early sign-off
-       and they load 0 in shift, so the flush fails;               chained like any other flop. The first         run (structure, equiv,
-       skipped, full scan is broken.                               database with spares went through structure,   rtl, gatesim)
-                                                                   equiv, rtl and gatesim.
+   R18 Spare flops on no chain, with scan-in and scan     high     Spare flops are inserted after the scan swap   scan flush of run 22's   passes
+       enable tied low: before the scan swap they stop             with data tied low, scan enable on scan_en and final netlist (969
+       the scan stage, after it both stitchers chain them          clock on clk_core, are not dont_touch, and are cycles); floorplan
+       and they load 0 in shift, so the flush fails;               chained like any other flop.                   check; structure, equiv,
+       skipped, full scan is broken.                                                                              rtl and gatesim on runs
+                                                                                                                  21 and 22's placements
 
-   R19 A spare lattice of fixed rows meets the generation medium   The lattice is found from the rows left after  check_placement and the  planned
-       table with its halos and pin-edge strip, so groups          halos, strips and macros, and each lattice     placement check of the
-       land on the macro or in the hold-buffer strip.              cell takes the free stretch nearest its centre closing run; placed
+   R19 A spare lattice of fixed rows meets the generation medium   The lattice is found from the rows left after  check_placement of run   passes
+       table with its halos and pin-edge strip, so groups          halos, strips and macros, and each lattice     22 and the placement
+       land on the macro or in the hold-buffer strip.              cell takes the free stretch nearest its centre check of run 23; placed
                                                                    (54 groups).                                   picture with spares
 
-   R20 A metal-only change made in the RTL in place, with high     Release 1.3 closes with margin before detailed checksum comparison in   planned
-       a committed netlist, on a base whose post-route Vt          route and makes no post-route swap. Its record release 1.4's build;
-       swaps follow the route, breaks the ECO rule and             gives checksums of instances, outline and      frozen check of its
-       cannot be rebuilt.                                          pins, and wires. Release 1.4 applies a patch   sign-off run
-                                                                   in eco/ to a copy and runs its script on the
-                                                                   rebuilt base.
+   R20 A metal-only change made in the RTL in place, with high     Release 1.3 builds the revision byte from tie  checksum comparison in   planned
+       a committed netlist, on a base whose post-route Vt          cells, closes before detailed route and made   release 1.4's build;
+       swaps follow the route, breaks the ECO rule and             no post-route swap (run 22). Its record gives  frozen check of its
+       cannot be rebuilt.                                          checksums of instances, outline and pins, and  sign-off run
+                                                                   wires. Release 1.4 applies a patch in eco/ to
+                                                                   a copy and runs its script on the rebuilt
+                                                                   base.
 
    R21 A base rebuilt without wires reroutes every net,   medium   The ECO destroys and reroutes only the changed release 1.3's stage      planned
-       and a route that lands below zero has no repair             nets on the rebuilt routed base, and release   table; release 1.4's
-       once Vt swaps are barred.                                   1.3 closes with about 15 ps of setup and 10 ps frozen figures and slack
-                                                                   of FF hold after detailed route.
+       and a route that lands below zero has no repair             nets on the rebuilt routed base. Release 1.3   table (run 22); release
+       once Vt swaps are barred.                                   closed with +23.5 ps of setup, but with +3.6   1.4's frozen figures and
+                                                                   ps of FF hold against the 10 ps aimed at.      slack
 
    R22 A frozen check started from release 1.4's own base medium   The frozen start is the database rebuilt from  frozen check of release  planned
        passes a shifted outline or pin.                            release 1.3's sources, whose checksum must     1.4; checksum comparison

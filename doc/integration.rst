@@ -10,21 +10,32 @@ Coronet-CE integration notes
 =======
 
 The NIC carries two copies of ``coronet_ce``, one for each network port. Each
-copy is a hard block of 382.644 x 86.400 um (core 380.484 x 84.240 um), placed
+copy is a hard block of 382.860 x 86.400 um (core 380.700 x 84.240 um), placed
 as a strip between the transport engine to the north and the control-plane
 complex to the south. Since release 1.1 the SRAM macros stand in their own
 orientation, so the core is as tall as the tallest macro, and the block is
 3.780 um taller and 17.874 um shorter than release 1.0's (400.518 x 82.620 um).
 Release 1.2 keeps that outline. Its control-plane pins moved from under the
-west end of the block to under the hit-check bay (Table 3).
+west end of the block to under the hit-check bay (Table 3). Release 1.3 is 0.216 um
+longer (382.860 x 86.400 um), since the core follows the synthesized area,
+its pins move by up to 0.192 um along the north and south edges (Table 3),
+and the block carries spare cells for a later
+change in metal and via layers only: 54 groups of 16 cells (864 cells,
+92.1 um2) about 20 um apart over the logic bays, each group with its own tie
+cells and one scan flop on a chain. The identifier's low byte, the revision
+(0x01), is built from tie cells that such a change can reconnect (Coronet-CE
+specification, sections 7 and 14).
 The chip floorplan must give each copy that outline. The block uses metal
 layers M1 to M7, including M6 and M7 for its power grid and for signals, and
 the product has no layer above M7. Chip wiring and the chip's supply grid must
 therefore go around the block, and the block's supply is joined at its edges
 (section 4).
 
-The figures in these notes come from run 18, the closing build of release
-1.2, and run 19, its recorded sign-off run (section 9).
+The outline, the pins (Table 3), the scan chains and the sign-off status come
+from run 22, the closing build of release 1.3, and run 23, its recorded
+sign-off run (section 9). The port arcs (Table 4), the IR drop (Table 6) and
+the clock arrivals (Table 7) are those of release 1.2's runs 18 and 19 and
+were not written again for release 1.3.
 
 2 Hand-off views
 ================
@@ -166,18 +177,18 @@ bus run in order from the first position to the last.
    Edge  Port        Pins Bits     Layer First (um) Last (um)
    ===== =========== ==== ======== ===== ========== =========
    north req_valid   1    \-       M5    29.100     29.100
-   north req_data    64   0 to 63  M5    30.252     103.836
-   north req_ready   1    \-       M5    105.036    105.036
-   north desc_valid  1    \-       M5    262.620    262.620
-   north desc_data   256  0 to 255 M5    263.004    361.116
-   north desc_ready  1    \-       M5    361.500    361.500
+   north req_data    64   0 to 63  M5    30.252     103.884
+   north req_ready   1    \-       M5    105.084    105.084
+   north desc_valid  1    \-       M5    262.716    262.716
+   north desc_data   256  0 to 255 M5    263.148    361.308
+   north desc_ready  1    \-       M5    361.692    361.692
    south cpin_valid  1    \-       M5    23.964     23.964
    south cpin_data   32   0 to 31  M5    24.540     42.108
    south cpin_ready  1    \-       M5    42.684     42.684
    south cpout_valid 1    \-       M5    43.260     43.260
    south cpout_data  32   0 to 31  M5    43.836     61.404
    south cpout_ready 1    \-       M5    61.980     61.980
-   south health_vec  64   0 to 63  M5    164.460    210.012
+   south health_vec  64   0 to 63  M5    164.556    210.156
    west  scan_in     16   0 to 15  M4    18.588     39.084
    west  scan_en     1    \-       M4    40.476     40.476
    west  rst_core_n  1    \-       M4    41.820     41.820
@@ -256,8 +267,8 @@ setup arcs alone on them. Table 5 gives the cause of each.
 
 The setup arcs of the resets describe only the block's bound on the wire to
 the first synchronizer stage, and a chip that drives a reset asynchronously
-can set a false path on it. On run 18's views the script passes at SS, TT and
-FF (20 ports each). ``make signoff`` runs it on the build's own hand-off views
+can set a false path on it. On the views of run 18 and of run 22 the script
+passes at SS, TT and FF (20 ports each). ``make signoff`` runs it on the build's own hand-off views
 at every corner (``make check-port-arcs``), and the views of a build that
 differ from the specification fail the sign-off target.
 
@@ -375,19 +386,20 @@ by the block as new commands.
 The block has 16 scan chains on scan_in[15:0] and scan_out[15:0], each within
 one clock domain. Their final order is made in the clock-tree stage, by
 clock-tree leaf, and listed in 4_cts_scan_chains.rpt. Table 9 gives their
-lengths in run 18.
+lengths in run 22, the closing build of release 1.3, whose chains hold the
+54 spare flops as well.
 
 .. table:: Table 9. Scan chains
 
    ================================ ========= ===========
    Chains                           Clock     Flops each
    ================================ ========= ===========
-   0, 3, 6, 9, 12                   clk_core  684
-   1, 2, 4, 5, 7, 8, 10, 11, 13, 14 clk_core  685
+   0, 5, 10                         clk_core  688
+   1 to 4, 6 to 9, 11 to 14         clk_core  689
    15                               clk_cp    658
    ================================ ========= ===========
 
-All 16 chains flushed on run 18's final netlist in 965 shift cycles.
+All 16 chains flushed on run 22's final netlist in 969 shift cycles.
 
 In shift mode scan_en is 1 and the scan ports have 2.0 ns of input and output
 delay on the 10 ns clock. In functional mode the chip must hold scan_en at 0,

@@ -317,6 +317,10 @@ derives them from the netlist and the bay shares in flow/settings.tcl.
    connection 1          u_commit.u_conn.u_conn_sram1         R0     364.844 to 381.564  43.296 to 85.296 0.192 um above connection 0
    ===================== ==================================== ====== =================== ================ ==========================================================
 
+The positions are those of release 1.2. Release 1.3's synthesized area gives
+a core 0.216 um wider (380.700 um), and the columns east of the tag column
+stand 0.05 to 0.22 um further east.
+
 Release 1.1 had a fourth bay west of the tag column for the control-plane
 bridge, the configuration registers, the resets and the scan entry. The placer
 pulled the bridge into the hit-check bay beside the update engine, which its
@@ -344,6 +348,12 @@ of the placed design. Every macro has a 1.08 um halo on its east and west sides 
 each pin edge leaves room for the hold buffers of the macro inputs. The units
 are not fenced, and the placer puts them by connectivity and timing. The bay
 assignment is the plan that the macro columns and pin groups are built for.
+Since release 1.3 the initial placement holds the named cells of path
+selection and the pending table at spread points in bay C, and those of the
+ID allocator, sequence split, commit and descriptor FIFO in bay D, and the
+spreading then starts from it with every cell free. Without that, release
+1.3's first netlist came out with the ID allocator and path selection in
+each other's bays and 1,156 nets over ways 2 and 3.
 
 M4 is blocked over the macros, and M5 and M7 run north to south, so every
 east-west net crosses a full-height column on M6 alone. Over the 84.24 um core

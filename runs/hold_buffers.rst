@@ -391,3 +391,28 @@ A larger margin was not tried, so whether the fewer scan-link buffers leave
 room for it is still open. On run 15's routed database the ECO's Vt swaps
 alone raised FF hold from +3.4 to +9.7 ps and no further, since most cells on
 the short paths are RVT already.
+
+8 Closing build of release 1.3 (run 22)
+=======================================
+
+Run 22 hangs the clock gates on feeds of their own and carries 54 spare
+flops on the chains. Table 7 counts its hold buffers by sink
+(scripts/hold_buffer_sinks.tcl on its 4_cts.odb and on its global-route
+database) against run 18.
+
+.. table:: Table 7. Hold buffers of runs 18 and 22 by sink
+
+   ============ ================ ================ =====================
+   Sink         Run 18 (tree)    Run 22 (tree)    Run 22 (global route)
+   ============ ================ ================ =====================
+   scan input   549              490              584
+   flop data    146              154              154
+   SRAM input   571              434              434
+   other logic  1,829            1,924            1,997
+   total        3,095            3,002            3,169
+   ============ ================ ================ =====================
+
+Hold at FF was +10.0 ps after the clock tree, +12.6 ps after global route
+and +3.6 ps after detailed route, on the tag SRAM's inputs. A 25 ps margin at
+global route found 9,785 endpoints under it, most of them scan links between
+15 and 25 ps, and was stopped after 427 buffers (runs/signoff_run22.rst).
