@@ -152,7 +152,9 @@ req_data[61] are the only pins that carry no metal of their own in the margin,
 because the block does not connect them. With those two pins left open in the
 top, the other 491 were all reached with no marker at each of the three
 offsets. Release 1.1's LEF had stopped off the grid on cpout_data[22] (8 and
-24 nm) and on clk_core (16 nm).
+24 nm) and on clk_core (16 nm). Release 1.3's LEF (run 22) gives the same
+result: all 493 pins with no marker on the grid, and DRT-0073 on
+req_data[60] at 8, 16 and 24 nm.
 
 The chip must therefore place the block on its M4 to M7 track grid, with the
 block's origin a multiple of 0.576 um from the origin of the chip's tracks in x

@@ -43,6 +43,10 @@ placer.
    18   4bf2168 (clone)   sign-off      +15.9     0          +3.8 FF   0         0 / 0     18,252    signoff_run18.rst
    19   run 18, 4bf2168   sign-off      +15.4     0          +3.8 FF   0         0 / 0     18,252    signoff_run18.rst
    20   run 18, 1714551   release       +15.4     0          +3.8 FF   0         0 / 0     18,252    release_1_2.rst
+   21   9637dd4 (clone)   global route  not kept  not kept   not kept  stopped   not run 17,744    signoff_run22.rst
+   22   d3e9ec8 (clone)   sign-off      +23.5     0          +3.6 FF   0         0 / 0     18,318    signoff_run22.rst
+   23   run 22, d3e9ec8   sign-off      +23.5     0          +3.6 FF   0         0 / 0     18,318    signoff_run22.rst
+   24   run 22, dcb2eea   release       +23.5     0          +3.6 FF   0         0 / 0     18,318    release_1_3.rst
    ==== ================= ============= ========= ========== ========= ========= ======= ========= =============================
 
 The clk_cp group met in every run (+537 ps or more). On run 2's database the

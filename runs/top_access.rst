@@ -283,7 +283,16 @@ was made to the LEF.
 * The test top still has no standard cells, supply grid or neighbouring
   blocks.
 
-6 Not run
+6 Release 1.3's LEF
+===================
+
+``make top-access LEF=... THREADS=3`` ran the test top on run 22's LEF at
+offsets of 0, 8, 16 and 24 nm (logs in the check folder's top_access/OFFSET).
+On the grid the router reached all 493 pins and ended with 0 violations. At
+8, 16 and 24 nm it stopped with DRT-0073 on req_data[60], as on release
+1.2's LEF, and the target failed.
+
+7 Not run
 =========
 
 The items below belong to the runs of sections 1 to 4.
