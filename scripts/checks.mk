@@ -73,22 +73,61 @@ checks-bad: $(VT_DATABASE) $(SCAN_DATABASE) $(CHAIN_REPORT)
 	$(call expect_failure,power_sources,openroad -python -exit scripts/power_sources.py $(CHECK_STAGE)/2_2_pdn.odb tests/cases/power_sources_release_1_1.toml check,^FAIL: the feed points of .* disagree with the grid)
 	openroad -python -exit scripts/base_checksum.py $(CHECK_STAGE)/6_final.odb $(CASES)/base_checksum.txt
 	openroad -python -exit tests/cases/base_checksum_moved_cell.py $(CHECK_STAGE)/6_final.odb $(CASES)/moved_cell.odb
-	$(call expect_failure,base_checksum,openroad -python -exit scripts/base_checksum.py $(CASES)/moved_cell.odb --check $(CASES)/base_checksum.txt,^instances +differs)
-	@echo "checks-bad: 11 checks failed on their bad inputs"
+	$(call expect_failure,base_checksum,openroad -python -exit scripts/base_checksum.py $(CASES)/moved_cell.odb --check $(CASES)/base_checksum.txt --result $(CASES)/base_checksum_check.txt,^instances +differs)
+	$(call expect_failure,check_revision_expected,openroad -python -exit scripts/check_revision.py $(CHECK_STAGE)/6_final.odb 0x02,^FAIL: revision 0x01 from .* 0x02 expected)
+	openroad -python -exit tests/cases/revision_tie_moved.py $(CHECK_STAGE)/6_final.odb $(CASES)/revision_flipped.odb $(CASES)/revision_crossed.odb
+	$(call expect_failure,check_revision_flipped,openroad -python -exit scripts/check_revision.py $(CASES)/revision_flipped.odb rtl/ce_config.sv,^FAIL: revision 0x03 from .* 0x01 expected)
+	$(call expect_failure,check_revision_crossed,openroad -python -exit scripts/check_revision.py $(CASES)/revision_crossed.odb rtl/ce_config.sv,^  revision bit 2: .* driven by u_config.u_revision.g_bit\[3\].u_hi)
+	$(PYTHON_EXE) tests/cases/gds_moved_shape.py $(CHECK_STAGE)/6_final.gds $(CASES)/moved_shape.gds
+	$(call expect_failure,gds_layers,$(PYTHON_EXE) scripts/gds_layers.py $(CASES)/moved_shape.gds $(CHECK_STAGE)/6_final.gds,^masks: 30/0$$)
+	@echo "checks-bad: 15 checks failed on their bad inputs"
 
 # ============================================================================
 # Base checksums
 # ============================================================================
 
-BASE_RECORD := runs/base_checksum.txt
+BASE_RECORD  := runs/base_checksum.txt
+BASE_VERDICT ?= $(CHECK_BUILD)/base_checksum_check.txt
 
-.PHONY: base-checksum base-checksum-check
+.PHONY: base-checksum base-checksum-check check-revision gds-layers
 
-base-checksum: $(STAGE_DIR)/6_final.odb
-	openroad -python -exit scripts/base_checksum.py $< $(BASE_RECORD)
+base-checksum: $(STAGE_DIR)/6_final.odb $(STAGE_DIR)/6_final.gds
+	openroad -python -exit scripts/base_checksum.py $< $(BASE_RECORD) --gds $(STAGE_DIR)/6_final.gds
 
-base-checksum-check: $(STAGE_DIR)/6_final.odb $(BASE_RECORD)
-	openroad -python -exit scripts/base_checksum.py $< --check $(BASE_RECORD)
+# Fails when the instances or the outline and pins differ. When only the
+# wires differ it passes and writes that verdict, since every metal and via
+# mask of the change is then new.
+base-checksum-check: $(STAGE_DIR)/6_final.odb $(STAGE_DIR)/6_final.gds $(BASE_RECORD)
+	openroad -python -exit scripts/base_checksum.py $< --check $(BASE_RECORD) --result $(BASE_VERDICT) \
+	    --gds $(STAGE_DIR)/6_final.gds
+
+# ============================================================================
+# Revision byte
+# ============================================================================
+
+REVISION_DATABASE ?= $(CHECK_STAGE)/6_final.odb
+REVISION_EXPECTED ?= rtl/ce_config.sv
+
+check-revision: $(REVISION_DATABASE)
+	openroad -python -exit scripts/check_revision.py $(REVISION_DATABASE) $(REVISION_EXPECTED)
+
+# ============================================================================
+# GDS mask list
+# ============================================================================
+
+GDS_CHANGE ?=
+GDS_BASE   ?= $(CHECK_STAGE)/6_final.gds
+GDS_MASKS  ?= $(CHECK_BUILD)/gds_masks.txt
+
+# The comparison exits 1 when a layer differs, which is the normal answer
+# for a change, so only its exit 2 (no comparison) stops make
+gds-layers: $(GDS_CHANGE) $(GDS_BASE) | platform
+	@test -n "$(GDS_CHANGE)" || { echo "FAIL: GDS_CHANGE names no GDS"; exit 1; }
+	mkdir -p $(dir $(GDS_MASKS))
+	status=0; \
+	$(PYTHON_EXE) scripts/gds_layers.py $(GDS_CHANGE) $(GDS_BASE) --names $(PLATFORM_DIR)/KLayout/asap7.lyp \
+	    --out $(GDS_MASKS) || status=$$?; \
+	test $$status -le 1
 
 # ============================================================================
 # Floorplan picture
