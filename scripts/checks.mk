@@ -74,7 +74,17 @@ checks-bad: $(VT_DATABASE) $(SCAN_DATABASE) $(CHAIN_REPORT)
 	openroad -python -exit scripts/base_checksum.py $(CHECK_STAGE)/6_final.odb $(CASES)/base_checksum.txt
 	openroad -python -exit tests/cases/base_checksum_moved_cell.py $(CHECK_STAGE)/6_final.odb $(CASES)/moved_cell.odb
 	$(call expect_failure,base_checksum,openroad -python -exit scripts/base_checksum.py $(CASES)/moved_cell.odb --check $(CASES)/base_checksum.txt,^instances +differs)
-	@echo "checks-bad: 11 checks failed on their bad inputs"
+	$(call expect_failure,changed_cones_structure,python3 scripts/changed_cones.py $(CONES_CASES)/base.v $(CONES_CASES)/gate_type.v,^differs +register +count_q\[1\] +D$$)
+	$(call expect_failure,changed_cones_function,python3 scripts/changed_cones.py $(CONES_CASES)/base.v $(CONES_CASES)/gate_type.v --liberty $(CONES_LIBERTY),^differs +register +count_q\[1\] +D$$)
+	$(call expect_failure,changed_cones_unparsed,python3 scripts/changed_cones.py $(CONES_CASES)/base.v $(CONES_CASES)/unparsed_line.v,^FAIL: .*unparsed_line.v:43: cannot parse)
+	@echo "checks-bad: 14 checks failed on their bad inputs"
+
+# ============================================================================
+# Changed cones
+# ============================================================================
+
+CONES_LIBERTY := $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_SS_*.lib*
+CONES_CASES   := tests/cases/changed_cones
 
 # ============================================================================
 # Base checksums
