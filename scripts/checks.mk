@@ -83,8 +83,25 @@ checks-bad: $(VT_DATABASE) $(SCAN_DATABASE) $(CHAIN_REPORT)
 # Changed cones
 # ============================================================================
 
+# Registers, clock gates, macro inputs and output ports whose fan-in cones
+# differ between two synthesized netlists. The cones are compared by function,
+# because a changed constant makes ABC map most of the design differently.
+# A difference is the expected result, so only a netlist that cannot be read
+# (status 2) fails the target.
+BASE    ?= build/coronet_ce/1_synth.v
+CHANGED ?= build/coronet_ce_eco1/1_synth.v
+
+# A shell pattern, expanded when the recipe runs after the platform is built
 CONES_LIBERTY := $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_SS_*.lib*
 CONES_CASES   := tests/cases/changed_cones
+
+.PHONY: changed-cones
+
+changed-cones: $(BASE) $(CHANGED) platform
+	@mkdir -p $(CHECK_BUILD)
+	status=0; python3 scripts/changed_cones.py $(BASE) $(CHANGED) --liberty $(CONES_LIBERTY) \
+	    > $(CHECK_BUILD)/changed_cones.txt || status=$$?; \
+	    cat $(CHECK_BUILD)/changed_cones.txt; test $$status -le 1
 
 # ============================================================================
 # Base checksums
