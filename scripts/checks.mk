@@ -80,7 +80,34 @@ checks-bad: $(VT_DATABASE) $(SCAN_DATABASE) $(CHAIN_REPORT)
 	$(call expect_failure,check_revision_crossed,openroad -python -exit scripts/check_revision.py $(CASES)/revision_crossed.odb rtl/ce_config.sv,^  revision bit 2: .* driven by u_config.u_revision.g_bit\[3\].u_hi)
 	$(PYTHON_EXE) tests/cases/gds_moved_shape.py $(CHECK_STAGE)/6_final.gds $(CASES)/moved_shape.gds
 	$(call expect_failure,gds_layers,$(PYTHON_EXE) scripts/gds_layers.py $(CASES)/moved_shape.gds $(CHECK_STAGE)/6_final.gds,^masks: 30/0$$)
-	@echo "checks-bad: 15 checks failed on their bad inputs"
+	$(call expect_failure,changed_cones_structure,python3 scripts/changed_cones.py $(CONES_CASES)/base.v $(CONES_CASES)/gate_type.v,^differs +register +count_q\[1\] +D$$)
+	$(call expect_failure,changed_cones_function,python3 scripts/changed_cones.py $(CONES_CASES)/base.v $(CONES_CASES)/gate_type.v --liberty $(CONES_LIBERTY),^differs +register +count_q\[1\] +D$$)
+	$(call expect_failure,changed_cones_unparsed,python3 scripts/changed_cones.py $(CONES_CASES)/base.v $(CONES_CASES)/unparsed_line.v,^FAIL: .*unparsed_line.v:43: cannot parse)
+	@echo "checks-bad: 18 checks failed on their bad inputs"
+
+# ============================================================================
+# Changed cones
+# ============================================================================
+
+# Registers, clock gates, macro inputs and output ports whose fan-in cones
+# differ between two synthesized netlists. The cones are compared by function,
+# because a changed constant makes ABC map most of the design differently.
+# A difference is the expected result, so only a netlist that cannot be read
+# (status 2) fails the target.
+BASE    ?= build/coronet_ce/1_synth.v
+CHANGED ?= build/coronet_ce_eco1/1_synth.v
+
+# A shell pattern, expanded when the recipe runs after the platform is built
+CONES_LIBERTY := $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_SS_*.lib*
+CONES_CASES   := tests/cases/changed_cones
+
+.PHONY: changed-cones
+
+changed-cones: $(BASE) $(CHANGED) platform
+	@mkdir -p $(CHECK_BUILD)
+	status=0; python3 scripts/changed_cones.py $(BASE) $(CHANGED) --liberty $(CONES_LIBERTY) \
+	    > $(CHECK_BUILD)/changed_cones.txt || status=$$?; \
+	    cat $(CHECK_BUILD)/changed_cones.txt; test $$status -le 1
 
 # ============================================================================
 # Base checksums
