@@ -3,12 +3,15 @@
 # fourstate.sh  Four-state reset simulation in Icarus
 # ----------------------------------------------------------------------------
 # usage: scripts/fourstate.sh [BUILD_DIR]
-#   RTL_DIR       RTL folder, default rtl/
+#   SOURCE_ROOT   folder with design.json, rtl/, tb/ and tests/unit/, default
+#                 the checkout
+#   RTL_DIR       RTL folder, default SOURCE_ROOT/rtl
 #   NETLIST       a gate netlist to simulate in place of the RTL
 #   PLATFORM_DIR  default build/platform/asap7, for the netlist's cell models
 
 root=$(cd "$(dirname "$0")/.." && pwd)
-rtl=${RTL_DIR:-$root/rtl}
+source_root=$(cd "${SOURCE_ROOT:-$root}" && pwd) || { echo "FAIL: no source folder $SOURCE_ROOT"; exit 1; }
+rtl=${RTL_DIR:-$source_root/rtl}
 out=${1:-$root/build/checks/fourstate}
 mkdir -p "$out"
 log=$out/fourstate.log
@@ -16,7 +19,7 @@ log=$out/fourstate.log
 
 # Sources in the order of design.json, taken from the chosen folder
 if [ -z "$NETLIST" ]; then
-  sources=$(cd "$root" && python3 -c "import json;print(' '.join(json.load(open('design.json'))['files']))") || {
+  sources=$(cd "$source_root" && python3 -c "import json;print(' '.join(json.load(open('design.json'))['files']))") || {
     echo "FAIL: design.json unreadable"
     exit 1
   }
@@ -46,13 +49,13 @@ if [ -n "$NETLIST" ]; then
   }
   design=("$NETLIST" "$out/cells.v")
 else
-  design+=("$root/tests/unit/TIEHIx1_ASAP7_75t_R.sv" "$root/tests/unit/TIELOx1_ASAP7_75t_R.sv")
+  design+=("$source_root/tests/unit/TIEHIx1_ASAP7_75t_R.sv" "$source_root/tests/unit/TIELOx1_ASAP7_75t_R.sv")
 fi
 
 # The kit's clock gate has no Icarus model of its own, so the behavioural one
 # of the unit tests stands in
 if ! iverilog -g2012 -o "$out/fourstate.vvp" -s fourstate_tb -I "$rtl" "${design[@]}" \
-       "$root"/tb/models/*.sv "$root/tests/unit/ICGx1_ASAP7_75t_R.sv" "$root/tb/fourstate_tb.sv" \
+       "$source_root"/tb/models/*.sv "$source_root/tests/unit/ICGx1_ASAP7_75t_R.sv" "$source_root/tb/fourstate_tb.sv" \
        >> "$log" 2>&1; then
   grep -i "error" "$log" | head -20
   echo "FAIL: fourstate bench does not build (see $log)"

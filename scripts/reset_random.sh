@@ -3,17 +3,20 @@
 # reset_random.sh  Testbench reset tests from random start states
 # ----------------------------------------------------------------------------
 # usage: scripts/reset_random.sh [BUILD_DIR]
-#   SEEDS      random starts, at least four, default "1 2 3 4 5 6"
-#   TESTS      default "core_reset cp_reset both_resets reset_crossings"
-#   RESET_NS   length of every reset, power-up included, default 40
-#   RTL_DIR    RTL folder, default rtl/
-#   RUN_LIMIT  seconds for one run, default 120
-#   JOBS       build jobs and runs at a time, default 4
-#   ARRAY_DRAW "entry" draws each flop array entry on its own (default),
-#              "array" leaves Verilator's one draw per array
+#   SEEDS        random starts, at least four, default "1 2 3 4 5 6"
+#   TESTS        default "core_reset cp_reset both_resets reset_crossings"
+#   RESET_NS     length of every reset, power-up included, default 40
+#   SOURCE_ROOT  folder with design.json, rtl/, tb/ and tests/unit/, default
+#                the checkout
+#   RTL_DIR      RTL folder, default SOURCE_ROOT/rtl
+#   RUN_LIMIT    seconds for one run, default 120
+#   JOBS         build jobs and runs at a time, default 4
+#   ARRAY_DRAW   "entry" draws each flop array entry on its own (default),
+#                "array" leaves Verilator's one draw per array
 
 root=$(cd "$(dirname "$0")/.." && pwd)
-rtl=${RTL_DIR:-$root/rtl}
+source_root=$(cd "${SOURCE_ROOT:-$root}" && pwd) || { echo "FAIL: no source folder $SOURCE_ROOT"; exit 1; }
+rtl=${RTL_DIR:-$source_root/rtl}
 out=${1:-$root/build/checks/reset_random}
 seeds=${SEEDS:-1 2 3 4 5 6}
 tests=${TESTS:-core_reset cp_reset both_resets reset_crossings}
@@ -42,7 +45,7 @@ case ${ARRAY_DRAW:-entry} in
 esac
 
 # Build
-sources=$(cd "$root" && python3 -c "import json;print(' '.join(json.load(open('design.json'))['files']))") || {
+sources=$(cd "$source_root" && python3 -c "import json;print(' '.join(json.load(open('design.json'))['files']))") || {
   echo "FAIL: design.json unreadable"
   exit 1
 }
@@ -60,9 +63,10 @@ echo "building the bench with assertions in $out/obj"
 start=$(date +%s)
 if ! verilator --binary --timing --assert --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
        -Wno-UNOPTFLAT -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY --x-initial unique --x-assign unique \
-       -j "$jobs" --Mdir "$out/obj" --top-module coronet_ce_tb -o bench -I"$root/tb" -I"$rtl" \
-       "$root"/tb/models/*.sv "$root/tests/unit/ICGx1_ASAP7_75t_R.sv" "$root/tests/unit/TIEHIx1_ASAP7_75t_R.sv" "$root/tests/unit/TIELOx1_ASAP7_75t_R.sv" "${design[@]}" \
-       "$root/tb/ce_ref_model.sv" "$root/tb/coronet_ce_tb.sv" "$root/tb/start_state.sv" \
+       -j "$jobs" --Mdir "$out/obj" --top-module coronet_ce_tb -o bench -I"$source_root/tb" -I"$rtl" \
+       "$source_root"/tb/models/*.sv "$source_root/tests/unit/ICGx1_ASAP7_75t_R.sv" "$source_root/tests/unit/TIEHIx1_ASAP7_75t_R.sv" \
+       "$source_root/tests/unit/TIELOx1_ASAP7_75t_R.sv" "${design[@]}" \
+       "$source_root/tb/ce_ref_model.sv" "$source_root/tb/coronet_ce_tb.sv" "$source_root/tb/start_state.sv" \
        > "$out/build.log" 2>&1 || [ ! -x "$out/obj/bench" ]; then
   grep -m 10 "%Error" "$out/build.log"
   echo "FAIL: bench does not build (see $out/build.log)"
