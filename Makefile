@@ -24,6 +24,11 @@ include flow/flow.mk
 include scripts/checks.mk
 
 # ------------------------------------------------------------------------------
+# First metal-only change on the release 1.3 base
+# ------------------------------------------------------------------------------
+include eco/eco1.mk
+
+# ------------------------------------------------------------------------------
 # Protocol models (outside CI)
 # ------------------------------------------------------------------------------
 model:
@@ -49,8 +54,8 @@ bench:
 # timing-driven pass. The place stage keeps that pass in every run.
 ci ci-flow ci-early: export UNTIMED_GLOBAL_PLACEMENT = 1
 
-ci: ci-function ci-flow ci-early
-	@echo "ci: 3 passed, 0 failed"
+ci: ci-function ci-flow ci-early ci-eco1
+	@echo "ci: 4 passed, 0 failed"
 
 ci-function:
 	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants -j $(THREADS)
