@@ -9,7 +9,7 @@ CONFIG       := signoff/$(DESIGN).toml
 BUILD        := build
 THREADS      ?= 8
 
-.PHONY: all model lint bench ci ci-function ci-flow ci-early signoff power-sources power-sources-check check-tracks-final check-vt-final scan-flush-final layout-picture clean
+.PHONY: all model lint bench ci ci-function ci-flow ci-early signoff signoff-base power-sources power-sources-check check-tracks-final check-vt-final scan-flush-final layout-picture clean
 
 all: place
 
@@ -27,6 +27,7 @@ include scripts/checks.mk
 # First metal-only change on the release 1.3 base
 # ------------------------------------------------------------------------------
 include eco/eco1.mk
+include flow/eco1.mk
 
 # ------------------------------------------------------------------------------
 # Protocol models (outside CI)
@@ -77,9 +78,18 @@ ci-early: $(STAGE_DIR)/3_1_gplace.odb
 # it, the project's own checks on the routed design. A failing check does not
 # stop the others, and the target fails at the end if any did. SIGNOFF_FLAGS
 # passes --record to the sign-off run of a closing build.
-FINAL_CHECKS := check-floorplan check-crossings check-macro-access check-tracks-final check-vt-final fourstate scan-flush-final check-port-arcs
+FINAL_CHECKS := check-floorplan check-crossings check-macro-access check-tracks-final check-vt-final fourstate scan-flush-final \
+                check-port-arcs check-revision
 
-signoff: final handoff
+# The base first and then the change, which starts from the base's final
+# database; the target fails if either fails
+signoff:
+	rc=0; \
+	$(MAKE) --no-print-directory signoff-base || rc=1; \
+	$(MAKE) --no-print-directory eco1-signoff || rc=1; \
+	exit $$rc
+
+signoff-base: final handoff
 	@mkdir -p $(BUILD)
 	$(MAKE) --no-print-directory power-sources power-sources-check
 	rc=0; \

@@ -5,8 +5,8 @@
 # The change is built beside the base and reads the base's final database,
 # chain report and views. No rule here remakes a base stage: the base is
 # made by flow.mk under build/coronet_ce alone.
-ECO1_DIR    := build/coronet_ce_eco1
-ECO1_CONFIG := signoff/coronet_ce_eco1.toml
+ifneq ($(STAGE_DIR),$(ECO1_DIR))
+
 ECO1_RTL    := $(patsubst rtl/%,$(ECO1_DIR)/src/rtl/%,$(RTL_SOURCES))
 ECO1_ENV    := PLATFORM_DIR=$(PLATFORM_DIR) BUILD_DIR=$(ECO1_DIR) SDC_FILE=$(SDC) \
                FLOW_THREADS=$(FLOW_THREADS) FLOW_SETTINGS_EXTRA=
@@ -45,9 +45,22 @@ $(ECO1_DIR)/6_1_eco1_cones.txt: $(ECO1_DIR)/1_synth.v $(STAGE_DIR)/1_synth.v scr
 
 # A base whose instances or outline differ from the release record is not
 # the base that the change is made on, so make stops here. A base whose
-# wires alone differ is kept, and the result says so.
+# wires alone differ is kept, and the result says so. ECO1_ON_REBUILT_BASE=1
+# goes on after a differing base as a trial on the rebuilt base, whose
+# result is then no metal-only change of the released masks and says so.
 $(ECO1_DIR)/6_0_base_check.txt: $(STAGE_DIR)/6_final.odb $(STAGE_DIR)/6_final.gds $(BASE_RECORD) scripts/base_checksum.py | $(ECO1_DIR)/logs
-	$(MAKE) --no-print-directory base-checksum-check BASE_VERDICT=$@
+	rm -f $@.new
+	status=0; $(MAKE) --no-print-directory base-checksum-check BASE_VERDICT=$@.new 2>&1 \
+	    | tee $(ECO1_DIR)/logs/6_0_base_check.log || status=$$?; \
+	if [ $$status -ne 0 ]; then \
+	    if [ "$(ECO1_ON_REBUILT_BASE)" != 1 ]; then \
+	        echo "eco1: the rebuilt base differs from $(BASE_RECORD) in its instances or outline, so no change is made on it"; \
+	        exit 1; \
+	    fi; \
+	    { echo "trial: the rebuilt base differs from $(BASE_RECORD) in its instances or outline"; \
+	      grep -E "differs|^FAIL" $(ECO1_DIR)/logs/6_0_base_check.log; } > $@.new; \
+	fi
+	mv $@.new $@
 
 eco1-base-check: $(ECO1_DIR)/6_0_base_check.txt
 
@@ -132,9 +145,6 @@ eco1-check-revision: $(ECO1_DIR)/6_final.odb eco1-source
 eco1-check-port-arcs: $(ECO1_DIR)/handoff/SHA256SUMS
 	$(MAKE) --no-print-directory check-port-arcs ARCS_HANDOFF=$(ECO1_DIR)/handoff
 
-eco1-power-sources-check: $(ECO1_DIR)/6_final.odb
-	openroad -python -exit scripts/power_sources.py $< $(ECO1_CONFIG) check
-
 # The change's figures against the base: checksums of its database and GDS,
 # the GDS layers that differ, and the worst slack of every endpoint at SS,
 # TT and FF on each build's extracted parasitics
@@ -160,3 +170,5 @@ eco1-signoff: eco1-final eco1-handoff
 	wait $$checks || rc=1; \
 	cat $(ECO1_DIR)/eco1_checks.log; \
 	exit $$rc
+
+endif
