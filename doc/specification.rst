@@ -669,3 +669,58 @@ mux they would leave five of its inputs as unconstrained endpoints. The
 revision is therefore captured in a register of its own before the read mux.
 That register has no reset and is loaded at every clk_core edge, so the byte
 is valid after the first clk_core edge of the power-up reset.
+
+15 Metal-only change
+====================
+
+A change made after release 1.3 in metal and via layers alone leaves the base
+layers, the placement, the clock tree and the pins as they are. It is made by
+a script on the routed database that make rebuilds from the release's own
+sources, and its RTL, bench, model and document changes are a patch in eco/
+that make applies to a copy under build/. The first such change, coronet_ce_eco1,
+sets the revision to 0x02 (identifier 0x43450002) and DEFAULT_RANGE's reset
+value to 12, so that the sweep after a core reset gives every generation-table
+group a range of 4,096 sequence numbers. The patch sets BLOCK_IDENTIFIER in
+ce_pkg.sv, which gives ce_revision its REVISION, and the reset value of
+default_range_q in ce_config.sv.
+
+The change is made in these steps, each a make target in flow/eco1.mk.
+
+1. The patched copy is synthesized with the project's own synthesis. Its
+   netlist is the change's files.synth and serves only the equivalence proof.
+2. scripts/changed_cones.py compares the fan-in cones of every register,
+   clock gate, macro input and output port of the two synthesized netlists by
+   the cell functions of the kit's Liberty, simulated on 8,192 patterns, since
+   a changed constant makes the mapper restructure most of the design. The
+   registers whose D cones differ are the change's list.
+3. The rebuilt base's final database is compared with the release record
+   (runs/base_checksum.txt). If its instances or its outline and pins differ,
+   the change is no longer metal-only on the released masks and make stops.
+4. flow/eco1.tcl reads the base's final database. A revision bit's D pin moves
+   from the net of one tie cell of its pair to the other's. A register whose
+   synchronous reset value changes gets the nearest free spare gate ahead of
+   D: an AND2 with a low-in-reset net of the synchronized core reset's buffer
+   tree for a new value of 0, an OR2 with a high-in-reset net for a new value of
+   1, each tree net taken at the pin nearest the gate. Registers are matched
+   by name without the type suffix of synthesis, since that suffix holds the
+   reset value. Any other kind of change stops the script. No cell is added,
+   removed, moved, resized or swapped.
+5. The changed nets lose their wires and get new guides from an incremental
+   global route. flow/eco1_route.py reads the edited design from its DEF into a
+   scratch session, makes every other routed net special with its wires and
+   vias as special shapes, so that the router cannot move them, and routes the
+   changed nets. A held net that a DRC marker names, other than a clock net, is
+   released and routed in the next round, up to six rounds.
+6. flow/eco1_splice.py copies the routed nets into the edited database, checks
+   that their shapes equal the scratch route, and the final stage of the base
+   writes the change's database, netlist, parasitics and GDS.
+
+The change is accepted on its own sign-off configuration,
+signoff/coronet_ce_eco1.toml, with the same limits as the base. Its frozen
+table starts from the rebuilt base and keeps the base layers, placement, clock
+tree, pins, pin order and outline, and its layers list names the routing
+layers that the change leaves alone. A reconnected pin takes a new V1 via,
+whose M1 enclosure counts as a change of M1, so M1 cannot be held. Timing is
+compared with the base endpoint by endpoint at SS, TT and FF on each build's
+extracted parasitics (scripts/endpoint_slacks.tcl and endpoint_compare.py),
+with the transition at every register clock pin.
