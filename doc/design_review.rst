@@ -13,8 +13,9 @@ The architecture was reviewed before design work by reviewers who had only the
 requirements and the architecture plan. They worked concrete cases through it,
 recomputed its budgets and reported the faults that they could show. These are
 R1 to R11, R12 and R13 were added for the floorplan of release 1.1, R14
-to R17 for the grid revision of release 1.2, and R18 to R22 for the spare
-cells of release 1.3 and the metal-only change planned as release 1.4.
+to R17 for the grid revision of release 1.2, R18 to R22 for the spare
+cells of release 1.3 and the metal-only change planned as release 1.4, and
+R23 to R27 for the work order of that change.
 Cases C1 to C4 were found later by reading the design, C5 by the protocol
 model, C6 by the first routing run and C7 by the closing run of release
 1.1, and each was checked as its row notes. Runs are named by their testbench names (+test=...),
@@ -169,21 +170,58 @@ every case.
        land on the macro or in the hold-buffer strip.              cell takes the free stretch nearest its centre check of run 23; placed
                                                                    (54 groups).                                   picture with spares
 
-   R20 A metal-only change made in the RTL in place, with high     Release 1.3 builds the revision byte from tie  checksum comparison in   planned
-       a committed netlist, on a base whose post-route Vt          cells, closes before detailed route and made   release 1.4's build;
-       swaps follow the route, breaks the ECO rule and             no post-route swap (run 22). Its record gives  frozen check of its
-       cannot be rebuilt.                                          checksums of instances, outline and pins, and  sign-off run
-                                                                   wires. Release 1.4 applies a patch in eco/ to
-                                                                   a copy and runs its script on the rebuilt
-                                                                   base.
+   R20 A metal-only change made in the RTL in place, with high     The change is a patch in eco/ applied to a     checksum comparison of   open
+       a committed netlist, on a base whose post-route Vt          copy and a script on the rebuilt base, with    run 27 (fails on
+       swaps follow the route, breaks the ECO rule and             its own configuration. Release 1.3 made no     instances); frozen check
+       cannot be rebuilt.                                          post-route swap, and neither did its rebuild,  of run 29
+                                                                   but the rebuild's clock-tree stage mirrored
+                                                                   three cells otherwise (run 27), so make stops
+                                                                   before the change.
 
-   R21 A base rebuilt without wires reroutes every net,   medium   The ECO destroys and reroutes only the changed release 1.3's stage      planned
-       and a route that lands below zero has no repair             nets on the rebuilt routed base. Release 1.3   table (run 22); release
-       once Vt swaps are barred.                                   closed with +23.5 ps of setup, but with +3.6   1.4's frozen figures and
-                                                                   ps of FF hold against the 10 ps aimed at.      slack
+   R21 A base rebuilt without wires reroutes every net,   medium   The change destroys and reroutes only the      release 1.3's stage      passes
+       and a route that lands below zero has no repair             changed nets on the routed base, holding every table (run 22); frozen
+       once Vt swaps are barred.                                   other net, and releases a held neighbour only  figures and slack of run
+                                                                   where a marker names it (11 changed and 1      29
+                                                                   released net in run 28). Release 1.3 closed
+                                                                   with +23.5 ps of setup, but with +3.6 ps of FF
+                                                                   hold against the 10 ps aimed at.
 
-   R22 A frozen check started from release 1.4's own base medium   The frozen start is the database rebuilt from  frozen check of release  planned
-       passes a shifted outline or pin.                            release 1.3's sources, whose checksum must     1.4; checksum comparison
-                                                                   match release 1.3's record.
+   R22 A frozen check started from release 1.4's own base medium   The frozen start is the database rebuilt from  frozen check of run 29;  partly
+       passes a shifted outline or pin.                            release 1.3's sources. Its outline and pins    checksum comparison of
+                                                                   match release 1.3's record, its instances do   run 27
+                                                                   not (run 27).
+
+   R23 With layers naming the rerouted layers and except  high     layers names the layers that the change leaves frozen check of runs 26  passes
+       naming the spares, the frozen check fails on the            alone (V6 and M7); except is empty. M1 cannot  and 29
+       first database.                                             be held, since each reconnected pin takes a
+                                                                   new V1 via with its M1 enclosure (a run with
+                                                                   M1 listed failed on 11 nets).
+
+   R24 A rebuilt route that costs the tag SRAM's hold     high     On a differing instance or outline checksum    checksum comparison of   passes
+       path a few picoseconds makes the base's post-route          make stops; the record gives the first         run 27,
+       step swap a cell, so the base is no longer release          differing stage (the clock tree:               runs/release_1_4.rst
+       1.3's; editing flow/ then breaks the ECO rule.              optimize_mirroring, 24,566 against 24,567
+                                                                   cells mirrored), its cause and the post-route
+                                                                   step's swaps (none), and no base script was
+                                                                   edited. A new base is left for a decision.
+
+   R25 A differing wire checksum cannot be traced, so the high     From release 1.4 on the checksum gives a sum   base check of run 27;    passes
+       mask list could name the wrong masks, and the LEF           per routing and cut layer and per GDS layer,   runs/release_1_4.rst
+       has no checksum to compare.                                 and the release record the views' checksums.
+                                                                   The mask list is taken from a per-layer GDS
+                                                                   comparison with the rebuilt base.
+
+   R26 The change judged at global route, on few paths,   high     Every other net is held as special shapes      endpoint comparison of   passes
+       with the router free to move clock wires, can fail          during the route, and the change is compared   run 28; slack and clocks
+       only at sign-off.                                           with its base endpoint by endpoint at SS, TT   of run 29
+                                                                   and FF on extracted parasitics, with the
+                                                                   clock-pin transitions.
+
+   R27 The project's checks on the change read release    medium   Each check of the change reads its final       project checks of run    passes
+       1.3's bench, model and databases.                           database and the patched copy; the revision    29; checks-bad
+                                                                   byte is read from the tie drivers and compared
+                                                                   with the patched revision (it fails on the
+                                                                   base); the scan flush reads the base's chain
+                                                                   report.
 
    === ================================================== ======== ============================================== ======================== =======

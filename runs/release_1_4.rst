@@ -1,0 +1,294 @@
+.. ----------------------------------------------------------------------------
+.. release_1_4.rst  First metal-only change on the release 1.3 base
+.. ----------------------------------------------------------------------------
+
+===========================================
+Release 1.4: the first metal-only change
+===========================================
+
+1 Change
+========
+
+Release 1.4 is the first change made in metal and via layers only on release
+1.3's base (specification, section 15). It sets the revision to 0x02, so that
+the identifier reads 0x43450002, and DEFAULT_RANGE's reset value to 12, so
+that the sweep after a core reset writes every generation-table group's range
+as 12 (4,096 sequence numbers) instead of 10 (1,024). Its sign-off
+configuration is signoff/coronet_ce_eco1.toml, with the locked limits of
+coronet_ce_eco1, equal to the base's, and it is built into
+build/coronet_ce_eco1/.
+
+The function change is eco/coronet_ce_eco1.patch, which ``make eco1-source``
+applies to a copy of rtl/, tb/, model/, doc/ and tests/ in
+build/coronet_ce_eco1/src/. The checkout's sources stay those of release 1.3.
+The patch sets BLOCK_IDENTIFIER in ce_pkg.sv, from which ce_revision takes its
+REVISION, and default_range_q's reset value in ce_config.sv, and brings the
+reference model, the four-state bench, a protocol case, the interface table
+and a bench of its own (tests/eco1/eco1_reset_values_tb.sv). That bench reads
+ID and DEFAULT_RANGE after power-up and after a core reset that follows a
+write of 5, checks every generation-table word that each sweep writes, and
+opens a one-path connection after each sweep.
+
+.. table:: Table 1. Function runs of the change
+
+   ===================================================== ============================================================
+   Run                                                   Result
+   ===================================================== ============================================================
+   ``make eco1-test`` (patched copy)                     TEST PASS
+   ``make eco1-test-base`` (the same bench on rtl/)      TEST FAIL with the 10 expected lines, so the target passes
+   signoff lock, design, bench, coverage, mutants (eco1) bench 16 of 16 items (12 runs), lines 99.84%, branches
+                                                         99.57%, mutants 30 of 30, control 19 of 20 (survivor 92 as
+                                                         in release 1.3); 0.8651 requests per cycle, hit latency 7
+   ``make eco1-fourstate``                               passes, ID reads 43450002
+   release 1.3's four-state script on the patched copy   fails ("ID register reads 43450002")
+   ``make eco1-reset-random``                            24 of 24 runs pass
+   release 1.3's reset-random script on the patched copy 24 of 24 runs fail on the identifier and the range
+   ===================================================== ============================================================
+
+On release 1.3's RTL the bench fails, once after power-up and once after the
+core reset, with "ID reads 43450001 ..., expected 43450002", "DEFAULT_RANGE
+reads 10 ..., expected 12", "sweep ... wrote range 10 to 256 groups, expected
+12", the stored generation words, and "open ... has a range of 1024, expected
+4096". CI runs the patched bench through the eco1 configuration, eco1-test
+and eco1-test-base beside the base's jobs (``make ci-eco1``).
+
+2 Changed cones
+===============
+
+The patched copy was synthesized by the project's own synthesis (7 min 46 s).
+Its netlist maps most of the design differently from release 1.3's, so a
+comparison by structure finds 7,711 cones that differ (7,682 registers, 27
+clock gates, 2 SRAM inputs). scripts/changed_cones.py therefore compares each
+cone by the cell functions of the kit's Liberty, simulated on 8,192 patterns.
+It names four registers, all at their D inputs:
+
+.. table:: Table 2. Registers whose fan-in cones changed
+
+   ========================== ========================================= ==========================================
+   Register                   Release 1.3                               Patched synthesis
+   ========================== ========================================= ==========================================
+   u_config.default_range[1]  reset value 1 (AO21 with core_rst)        reset value 0 (OA211 with core_rst low)
+   u_config.default_range[2]  reset value 0 (OA211 with core_rst low)   reset value 1 (AO21 with core_rst)
+   u_config.revision_q[0]     D from g_bit[0].u_hi                      D from g_bit[0].u_lo
+   u_config.revision_q[1]     D from g_bit[1].u_lo                      D from g_bit[1].u_hi
+   ========================== ========================================= ==========================================
+
+A difference by function is certain, and equal function on random patterns is
+not a proof. 1,581 matching pins take one value on fewer than 16 of the
+patterns. The equivalence proof of the sign-off run settles the whole netlist.
+Against itself the comparison gives no difference in either mode.
+
+3 Trial on run 22's database (runs 25 and 26)
+=============================================
+
+The change's stages were first run on run 22's final database, in the working
+tree at commit 604121e with the patched synthesis (run 25). flow/eco1.tcl
+took 30 s. It moved the two revision loads to the other tie cell of each pair
+(0.371 and 0.684 um away), put spare_30_and ahead of default_range[1] with the
+low-in-reset net net8788 and spare_30_or ahead of default_range[2] with the
+high-in-reset net net3798 (11.3 and 12.0 um from the flops), and changed 11
+nets. The incremental global route routed those 11 nets (278 um).
+
+In the held-net route the first round ended with two markers that the router
+could not clear, both against held wires: a short between the newly used
+output of g_bit[0].u_lo and the held net _018219_, whose M2 wire ran over the
+tie cell's pin, and a corner spacing between net8788 and the held net4696.
+Release 1.3 routed other nets over the open pin of every unused tie cell,
+because a pin on no net needs no access. Both held nets were released, and the
+second round ended with no marker (8 min 56 s for both rounds at 4 threads).
+The splice copied 11 routed nets (the two nets left with a tie alone have no
+wire) and their shapes equal the scratch route.
+
+On each build's own extracted parasitics, 57,250 endpoints were compared at SS
+and FF. Worst setup stays +23.49 ps at SS and worst hold +14.33 ps at SS and
++1.82 ps at FF, against +14.34 and +1.81 ps in the base, each corner read in a
+session of its own (the flow's two-corner report and sign-off give +3.6 ps at
+FF for both). The new gates take 62.6 and 54.6 ps of setup slack at SS from
+the two changed D inputs, which keep more than 211 ps. The largest other move is
+-7.3 ps of SS hold at the data SRAMs' wd_in[74] (145.9 ps left). The worst
+clock-pin slew at TT is 56.48 ps, as in the base.
+
+Run 26 is ``signoff run signoff/coronet_ce_eco1.toml --only
+structure,equiv,rtl,gatesim,frozen`` on run 25's database, with the frozen
+start at run 22's final database:
+
+.. table:: Table 3. Early sign-off run on the trial database (run 26)
+
+   ========= ========================= ================================================================
+   Check     Result                    Notes
+   ========= ========================= ================================================================
+   structure 7 of 7 items, 72 s        two listed unread inputs
+   equiv     6 of 6 items, 145 s       against the patched synthesis, scan_en held at 0
+   frozen    8 of 8 items, 293 s       layers V6 and M7; an earlier frozen run with M1 listed
+                                       failed on the new VIA12s of 11 nets
+   gatesim   24 of 24 items, 714 s
+   rtl       7 of 7 items, 1,529 s     one of 34,133 points (u_desc.desc_data[253]) rests on random
+                                       runs, as in release 1.3
+   ========= ========================= ================================================================
+
+The per-layer comparison of run 25's GDS with run 22's names M1 to M6 and V1
+to V5 as changed, each through new via placements and M2 to M6 also through
+new wire shapes, and M7 and V6 as equal. M1 changes only by the VIA12
+enclosures at the reconnected pins.
+
+4 Base rebuild (run 27)
+=======================
+
+Run 27 rebuilt release 1.3's base from commit 11c94db, whose stage inputs
+equal those of release 1.3 (dcb2eea), with ``make THREADS=8 final handoff``
+in a clean clone (20:23 to 22:30). No commit of release 1.4 changes a file
+that a base stage reads: against dcb2eea, rtl/, constraints/, design.json,
+scripts/make_platform.tcl and every existing file of flow/ are unchanged, and
+flow/ gains only eco1.mk, eco1.tcl, eco1_route.py and eco1_splice.py, which
+no base stage reads (``git diff --stat dcb2eea -- rtl constraints flow
+design.json scripts/make_platform.tcl``).
+
+The rebuilt database is not release 1.3's. ``make eco1-base-check`` gives:
+
+.. code-block:: text
+
+   instances      differs  recorded 526497 instances; build/coronet_ce/6_final.odb has 526527 instances
+   outline        equal    1094 rows, 495 pins, 805 pin shapes
+   wires          differs  recorded 66294 nets, 657890 shapes, 703119 vias, ...; build/coronet_ce/6_final.odb
+                           has 66292 nets, 658276 shapes, 703308 vias, ...
+   FAIL: the instances checksum of build/coronet_ce/6_final.odb differs from runs/base_checksum.txt,
+         so the change is not metal-only on the recorded base
+
+So make stops before the change (review case R24). The stage databases were
+compared with run 22's. Synthesis, floorplan, grid, scan and placement
+repeat byte for byte (1_synth.v, 2_3_scan.odb and 3_place.odb). The clock
+tree stage is the first that differs. Its last step, optimize_mirroring,
+starts from the same wire length in both runs (390,260.9 um) and mirrored
+24,566 instances in run 27 against 24,567 in run 22, so three cells end in
+another orientation:
+
+.. table:: Table 4. Instances that differ after the clock-tree stage
+
+   ======================================= ================== ====== ======
+   Instance                                Master             Run 22 Run 27
+   ======================================= ================== ====== ======
+   _063918_                                INVx1_ASAP7_75t_R  R180   MX
+   u_ids.path_count_q[1008]$_DFFE_PP_      SDFHx1_ASAP7_75t_L MX     R180
+   u_ids.path_count_q[853]$_DFFE_PP_       SDFHx1_ASAP7_75t_L MY     R0
+   ======================================= ================== ====== ======
+
+The stage's timing reports are the same to 0.1 ps (setup +12.7 ps, hold
++28.7 ps at SS and +10.0 ps at FF). The global-route stage's repairs then
+diverge: 276 instance records differ after it, with two fewer instances in
+run 27, and its setup reads +6.6 ps against +2.7 ps (hold +24.1 and +12.6 ps
+in both). The base's own post-route step made no swap in either run (slew,
+setup and hold swaps 0, flow/eco.tcl). After detailed route, run 27 reads
+setup +19.4 ps, hold +15.8 ps at SS and +3.8 ps at FF, against +23.5, +14.3
+and +3.6 ps in run 22. Two sessions of optimize_mirroring on run 27's
+placement database gave the same result, so the step repeats on equal input
+there, and the cause inside the clock-tree session was not isolated. No base
+script was edited within release 1.4, so the choice of a base that rebuilds
+exactly (for example one without optimize_mirroring after the tree, or with
+the tree stage's database kept as the release's record) is left open.
+
+5 The change on the rebuilt base (run 28)
+=========================================
+
+Since run 27 is not release 1.3's base, the change was made on it as a trial,
+``make eco1-signoff ECO1_ON_REBUILT_BASE=1`` in the same clone (run 28, at
+commit d217288, 8 threads). Its result is a change in metal and via layers
+only on run 27's database, and it is not a change of release 1.3's masks.
+build/coronet_ce_eco1/6_0_base_check.txt names it a trial. The stages took 13
+minutes from the base check to the last view.
+
+flow/eco1.tcl made the edits of Table 5, the same as in run 25, and changed
+11 nets. The first route round ended with one marker, a corner spacing
+between net8788 and the held net1654, which was released. The second round
+ended with no marker. The splice copied 10 routed nets (the two nets left
+with a tie cell alone have no wire), with shapes equal to the scratch route.
+
+.. table:: Table 5. Edits of the change (build/coronet_ce_eco1/6_1_eco1_edits.rpt)
+
+   ========================== ========= ======================= ============================== ==========
+   Register                   Change    Cell                    Input net                      Distance
+   ========================== ========= ======================= ============================== ==========
+   u_config.default_range[1]  reset 1>0 spare_30_and (group 30) net8788 (low in reset)         11.344 um
+   u_config.default_range[2]  reset 0>1 spare_30_or (group 30)  net3798 (high in reset)        11.992 um
+   u_config.revision_q[0]     tie       g_bit[0].u_lo           g_bit[0].low                   0.371 um
+   u_config.revision_q[1]     tie       g_bit[1].u_hi           g_bit[1].high                  0.684 um
+   ========================== ========= ======================= ============================== ==========
+
+Distances are from the spare or tie output to the register's D pin. Both
+spare gates belong to group 30, the group nearest the configuration
+registers, and the reset nets are points of the core reset's buffer tree
+(net8788 behind one inverter). The other 52 groups and the rest of group 30
+stay tied low.
+
+The router rerouted 12 nets: the 11 changed nets (_012378_, _035382_,
+eco1_u_config_default_range_1_d, eco1_u_config_default_range_2_d, net3798,
+net8788, spare_30_low and the four revision tie nets) and the released
+neighbour net1654. Every clock net and every other signal net kept its
+wires. The routed nets took 33, 114, 60, 6 and 47 um on M2 to M6 and 396
+vias.
+
+5.1 Timing against the base
+---------------------------
+
+Each build's final database and extracted parasitics were timed one corner
+to a session (``make eco1-record``, scripts/endpoint_slacks.tcl) over 68,248
+setup, hold and clock-pin entries, and compared entry by entry
+(scripts/endpoint_compare.py, build/coronet_ce_eco1/endpoints_compare_*.txt).
+
+.. table:: Table 6. The change against its base, endpoint by endpoint
+
+   ====== =============================== =============== =================== ============= ============================
+   Corner Worst setup (ps), base / change Worst hold (ps) Clock-pin slew (ps) Entries moved Largest loss elsewhere
+   ====== =============================== =============== =================== ============= ============================
+   SS     19.44 / 19.44                   15.81 / 15.80   69.07 / 69.07       4,268         hold -7.6 ps, SRAM wd_in[74]
+   TT     209.60 / 209.60                 16.93 / 16.93   56.62 / 56.62       3,372         setup -6.8 ps, reset paths
+   FF     328.52 / 328.52                 0.55 / 0.52     50.56 / 50.56       3,078         setup -6.9 ps, reset paths
+   ====== =============================== =============== =================== ============= ============================
+
+Entries moved counts the entries whose value moved by 0.05 ps or more. The
+worst setup and hold endpoints and the worst clock pin are the same in
+both, and no clock pin moved. The new gates take 61.8 and 58.5 ps of setup
+at SS from the two changed D inputs, which keep 204.8 ps or more. The reset
+paths on net8788 and net3798 lose up to 6.9 ps of setup, with 589 ps or more
+left at SS. The worst FF hold entries of this reading start at
+ports: the scan input of scrub_interval[1], fed from a scan_in pin (0.55 and
+0.52 ps), and desc_popped_q (3.66 ps in both). The reading takes the SDC's
+port delays without the port drivers and modes of the sign-off
+configuration, which is the likely cause, not verified. At the tag SRAM's
+wd_in[12], the worst FF hold endpoint of sign-off and of the flow's report,
+it reads +3.80 ps in both builds, as they do.
+
+5.2 Masks and checksums
+-----------------------
+
+The change's database keeps run 27's instance and outline checksums, so no
+cell was added, removed, moved, resized or swapped. Its wire sums differ on
+M1 to M6 and V1 to V5, through the routed nets' vias and wires, and equal the
+base on V6, M7 and the supply wiring. The per-layer comparison of the two GDS
+files (``make gds-layers``) gives the mask list of Table 7.
+
+.. table:: Table 7. GDS layers of the change against run 27
+
+   ===== ==== ============================================ ===================
+   Layer Name Top-cell shapes, change and base             Via placements
+   ===== ==== ============================================ ===================
+   19/0  M1   equal (1,097)                                VIA12 (70 changed)
+   21/0  V1   equal                                        VIA12
+   20/0  M2   321,035 and 321,032 (120 added, 117 removed) VIA12, VIA23
+   25/0  V2   equal                                        VIA23 (259 changed)
+   30/0  M3   287,161 and 287,109 (156 added, 104 removed) VIA23, VIA34
+   35/0  V3   equal                                        VIA34 (134 changed)
+   40/0  M4   54,467 and 54,423 (69 added, 25 removed)     VIA34, VIA45
+   45/0  V4   equal                                        VIA45 (26 changed)
+   50/0  M5   10,104 and 10,097 (13 added, 6 removed)      VIA45, VIA56
+   55/0  V5   equal                                        VIA56 (4 changed)
+   60/0  M6   2,488 and 2,488 (1 added, 1 removed)         VIA56
+   70/0  M7   equal (187)                                  none
+   ===== ==== ============================================ ===================
+
+Eleven masks change, M1 to M6 and V1 to V5. V6 and M7 are equal, as are
+every base layer, the pin and label layers and the 192 cell definitions.
+M1 changes only by the enclosures of the 70 VIA12 placements at the
+reconnected pins. Against release 1.3 itself every metal and via mask of the
+change would be new, since run 27's wires differ from release 1.3's record
+(R25), and its base layers differ in the three mirrored cells and the repairs
+that followed.

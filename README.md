@@ -26,7 +26,8 @@ release 1.3 (flops orange, other cells blue, the 54 spare groups and the
 revision tie cells magenta, grown to show), and `runs/routed_layout.png` the
 routed metal of run 18.
 
-**Status: signed off (SIGNOFF PASS).** Release 1.3 adds 54 groups of spare
+**Status: release 1.3 signed off (SIGNOFF PASS); release 1.4, the first
+metal-only change, not released.** Release 1.3 adds 54 groups of spare
 cells (864 cells) and a metal-programmable revision byte, the one RTL change
 since the freeze, for a later change in metal and via layers only. It is
 built from RTL to GDS, with hand-off views, in run 22, a clean build in a
@@ -34,11 +35,25 @@ clone of the repository whose stages ran on the inputs of commit `d3e9ec8`.
 Its recorded whole sign-off run 23 (`runs/signoff_run22.rst`) ends **SIGNOFF
 PASS** with 28 checks passed and none pending, and every project check of
 `make signoff` passes. **Release 1.3** is commit `dcb2eea`, on which `signoff
-run --release` (run 24) also ended SIGNOFF PASS with 29 checks passed, the record check among them (`runs/release_1_3.rst`, with the base
-checksums of `runs/base_checksum.txt`). **Release 1.2** is commit `1714551`
+run --release` (run 24) also ended SIGNOFF PASS with 29 checks passed, the
+record check among them (`runs/release_1_3.rst`, with the base checksums of
+`runs/base_checksum.txt`). **Release 1.2** is commit `1714551`
 (`runs/release_1_2.rst`, SIGNOFF PASS), **release 1.1** is commit `3021adf`
 and **release 1.0** is commit `ceb42dc`. **RTL freeze** is declared as of
 commit `25a6ece` (`doc/specification.rst`, section 14).
+
+Release 1.4 (`runs/release_1_4.rst`, specification section 15) sets the
+revision to 0x02 and DEFAULT_RANGE's reset value to 12 by a patch in `eco/`
+and a script on the rebuilt base, signed off by its own configuration,
+`signoff/coronet_ce_eco1.toml`. The rebuild of release 1.3's base (run 27)
+does not repeat it: the clock-tree stage's mirroring step turned three cells
+otherwise than in run 22, and the final database's instance checksum differs
+from the release record, so `make` stops before the change. The change was
+made on the rebuilt base as a trial (run 28, `ECO1_ON_REBUILT_BASE=1`): two
+spare gates and two tie connections, 11 changed nets and one released
+neighbour rerouted, no cell added, moved or resized, 11 masks (M1 to M6, V1
+to V5) against run 27. RUN29_SENTENCE It is a metal-only change of run 27's
+base, not of release 1.3's masks, so it is not named a release.
 
 ## Targets and measured results
 
@@ -90,13 +105,13 @@ the GDS and the layout picture, and Debian's `rumur` for the protocol models.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command of CI: `signoff run --only lock,design,bench,coverage,mutants`, and beside it the flow through global placement (without its timing-driven pass, which only the full flow needs), the floorplan, scan, track-share and column-crossing checks on that database, and `signoff run --early` on it |
+| `make ci` | the test command of CI: `signoff run --only lock,design,bench,coverage,mutants`, and beside it the flow through global placement (without its timing-driven pass, which only the full flow needs), the floorplan, scan, track-share and column-crossing checks on that database, `signoff run --early` on it, and the first metal-only change's patched bench, its test and its test on release 1.3's RTL (`make ci-eco1`) |
 | `make bench` | the testbench's twelve runs on the RTL through `signoff` |
 | `make gplace`, `make place`, `make cts`, `make grt` | the flow into `build/coronet_ce/` through global placement, placement, clock tree or global route |
 | `make route eco final handoff` | pin access, detailed route, the metal-free ECO, fill, GDS and hand-off views (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, and the SDC of each mode in `build/coronet_ce/handoff/`, listed in its SHA256SUMS) |
 | `make layout-picture` | the routed layout picture from the GDS (`runs/routed_layout.png`) |
 | `make floorplan-picture` | the floorplan picture of this page from the final database |
-| `make signoff` | every stage to GDS, the hand-off views, the IR feed points written from the build's grid and checked against the final database, `signoff run` and beside it the project's own checks (`SIGNOFF_FLAGS=--record` for a closing run) |
+| `make signoff` | every stage to GDS, the hand-off views, the IR feed points written from the build's grid and checked against the final database, `signoff run` and beside it the project's own checks (`SIGNOFF_FLAGS=--record` for a closing run), then the same for the metal-only change |
 | `make power-sources`, `make power-sources-check` | the configuration's IR feed points written from the grid database, and checked against the final database |
 | `make checks`, `make checks-bad` | SLVT share, four-state reset run and scan flush; and each of them, the column-crossing count, the floorplan check (turned macro, abutting banks, rows cut by the halos, a revision tie cell removed or moved away), the feed-point check and the base checksum (one cell moved) on a bad input, which must fail |
 | `make reset-random` | the bench's reset tests from random register and memory contents, each entry of a flop array drawn on its own, six seeds, assertions on |
@@ -106,6 +121,11 @@ the GDS and the layout picture, and Debian's `rumur` for the protocol models.
 | `make base-checksum`, `make base-checksum-check` | checksums of the final database's instances, outline and pins, and wires written to `runs/base_checksum.txt`, or compared with it |
 | `make check-port-arcs` | the hand-off Liberty views' port arcs against the interface specification |
 | `make top-access LEF=...` | a test top that places the block at 0, 8, 16 and 24 nm off the track grid and routes to every pin |
+| `make eco1-source`, `make eco1-test`, `make eco1-test-base` | the patched copy of the first metal-only change in `build/coronet_ce_eco1/src/`, and its test on the copy (passes) and on release 1.3's RTL (must fail) |
+| `make eco1-synth`, `make eco1`, `make eco1-final`, `make eco1-handoff` | the change: synthesis of the patched copy, changed cones, base comparison, the connections on spares and ties, the held-net route and splice, fill, GDS and views in `build/coronet_ce_eco1/` (`ECO1_ON_REBUILT_BASE=1` goes on after a differing base as a named trial) |
+| `make eco1-signoff`, `make eco1-record` | the change's sign-off run and project checks; its checksums, GDS mask list and endpoint-by-endpoint timing against the base |
+| `make signoff-base` | the base's part of `make signoff` |
+| `make changed-cones`, `make check-revision`, `make gds-layers` | registers whose cones differ between two netlists, the revision byte read from the tie drivers, the GDS layers that differ between two layouts |
 | `make model` | the Murphi protocol models (outside CI) |
 | `tests/unit/run.sh` | unit tests of the periphery modules |
 
@@ -132,8 +152,8 @@ redone only when the content of its inputs changes.
   whose clock pin hangs on a far-sink copy of its leaf driver and arrives
   43.9 ps after the launching register (`runs/signoff_run22.rst`). A 25 ps
   hold margin at global route found 9,785 endpoints under it and was stopped.
-  The fix lies in the clock tree and needs a new base, so release 1.4, the
-  metal-only change on this base, inherits the 3.6 ps. The ECO made no Vt
+  The fix lies in the clock tree and needs a new base, so the metal-only
+  change inherits it (+3.8 ps on the rebuilt base). The ECO made no Vt
   swap, as intended. A further change to the clock-tree stage (far-sink
   copies fed from the nearest net of their tree) was tried on run 18's
   placement only and ended at +1.5 ps FF after detailed route; it is not in
@@ -154,13 +174,33 @@ redone only when the content of its inputs changes.
   access point for req_data[60], a reserved bit with no margin metal, as on
   release 1.2 (`runs/top_access.rst`, `make top-access` fails for that
   reason). The integration notes require the block on the 0.576 um grid.
-- The port arcs, IR drop and clock arrival tables of the integration notes
-  are release 1.2's (runs 18 and 19).
-- The base checksums are recorded, but no rebuild has yet been compared with
-  them; release 1.4's build is the first.
-- CI passed in 33.2 minutes on a clean clone of commit d2a027d with an empty
-  home folder, at the lowest priority beside the closing build's detailed
-  route, against the 20 aimed at.
+- Release 1.3's base does not rebuild exactly. In run 27 (a clean clone, 8
+  threads) synthesis, floorplan, grid, scan and placement repeat byte for
+  byte, but the clock-tree stage's optimize_mirroring mirrored 24,566 cells
+  against 24,567 in run 22 from the same wire length, three cells end in
+  another orientation, and the repairs of global route diverge from there
+  (526,527 instances against 526,497). The base's post-route step swapped no
+  cell in either run. `make` therefore stops before the change, and release
+  1.4 is not released. No base script was edited; a base that rebuilds
+  exactly is left for a decision (`runs/release_1_4.rst`, section 4).
+- The change cannot hold M1 in its frozen layers: every reconnected pin takes
+  a new V1 via whose enclosure is on M1. Its route reaches M6, so only V6 and
+  M7 are held, and 11 masks change. The unused tie cell of each revision bit
+  has no net, so release 1.3's route ran other nets over its pin, and the
+  change's route had to release such neighbours (net1654 in run 28, two nets
+  in the trial on run 22's database).
+- The endpoint comparison reads one corner to a session with the SDC's port
+  delays but without sign-off's port drivers and modes. Its worst FF hold
+  entries start at ports (the scan input of scrub_interval[1], 0.55 ps in
+  the base and 0.52 ps in the change), while at the tag SRAM's wd_in[12] it
+  reads +3.80 ps as sign-off does. The port drivers are the likely cause of
+  the difference, not verified.
+- The cone comparison by function rests on 8,192 random patterns, and 1,581
+  matching pins take one value on fewer than 16 of them; the sign-off
+  equivalence proof covers the whole netlist.
+- CI passed in 17.8 minutes on a clean clone of commit 14f439a with an empty
+  home folder, beside the base rebuild's detailed route and an early sign-off
+  run.
 
 The recorded sign-off runs read a build made in a clean clone of the
 repository, linked as build/.
