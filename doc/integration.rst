@@ -303,18 +303,20 @@ block obstructs every layer up to M7 and there is no layer above it.
 The block's share of the static IR-drop budget is the specification's 3% of
 the supply on each rail, counted from the strap ends on the north and south
 edges. The chip's own drop up to those points adds to it and must be budgeted
-at chip level. Table 6 gives the drop of run 18's design at TT (0.7 V) with
-the power of the workload run (73.2 mW), as sign-off run 19 measured it with
-the strap ends as sources. That power counts 53.7 mW for the macros, since
-the sign-off command adds the specified macro power to each macro's own view.
+at chip level. Table 6 gives the drop of the first metal-only change's design
+(run 28) at TT (0.7 V) with the power of the workload run (73.3 mW), as
+sign-off run 29 measured it with the strap ends as sources. That power counts
+about 53.7 mW for the macros, since the sign-off command adds the specified
+macro power to each macro's own view. Release 1.2's run 19 read 2.38% and
+2.34% at the same point.
 
-.. table:: Table 6. Static IR drop of run 19
+.. table:: Table 6. Static IR drop of run 29
 
    ================================================= ================ ================
    Point                                             VDD              VSS
    ================================================= ================ ================
-   worst node (connection bank 1's supply point)     2.38% (16.6 mV)  2.34% (16.4 mV)
-   average over all nodes                            0.98% (6.9 mV)   0.96% (6.7 mV)
+   worst node (connection bank 1's supply point)     2.40% (16.8 mV)  2.36% (16.5 mV)
+   average over all nodes                            0.97% (6.8 mV)   0.95% (6.7 mV)
    ================================================= ================ ================
 
 Release 1.1 read 3.94% and 3.15% at the same point, where one VDD strap and

@@ -70,7 +70,7 @@ eco1-base-check: $(ECO1_DIR)/6_0_base_check.txt
 
 $(eval $(call stamp,$(ECO1_DIR)/stamps/edit.sha256,$(STAGE_DIR)/6_final.odb $(ECO1_DIR)/6_0_base_check.txt \
     $(ECO1_DIR)/1_synth.v $(ECO1_DIR)/6_1_eco1_cones.txt flow/eco1.tcl $(STAGE_COMMON)))
-$(eval $(call stamp,$(ECO1_DIR)/stamps/route.sha256,$(ECO1_DIR)/6_1_eco1_edit.odb flow/eco1_route.py flow/eco1_splice.py))
+$(eval $(call stamp,$(ECO1_DIR)/stamps/route.sha256,$(ECO1_DIR)/6_1_eco1_edit.odb flow/eco1_route.py flow/eco1_splice.py flow/eco1_check.tcl))
 $(eval $(call stamp,$(ECO1_DIR)/stamps/final.sha256,$(ECO1_DIR)/5_3_eco.odb $(SDC) flow/final.tcl $(STAGE_COMMON)))
 $(eval $(call stamp,$(ECO1_DIR)/stamps/handoff.sha256,$(addprefix $(ECO1_DIR)/6_final.,odb gds v spef) $(SDC) flow/views.tcl $(STAGE_COMMON)))
 
@@ -78,20 +78,26 @@ $(ECO1_DIR)/6_1_eco1_edit.odb: $(ECO1_DIR)/stamps/edit.sha256 | $(ECO1_DIR)/logs
 	time $(ECO1_ENV) BASE_DIR=$(STAGE_DIR) CHANGED_REGISTERS=$(ECO1_DIR)/6_1_eco1_cones.txt \
 	    CHANGED_NETLIST=$(ECO1_DIR)/1_synth.v $(OPENROAD) flow/eco1.tcl 2>&1 | tee $(ECO1_DIR)/logs/6_1_eco1.log
 
-# Each round routes the changed nets with every other wire held. Exit code 3
-# means that held neighbours blocked a pin and were released for the next
-# round. The routed nets then replace their wires in the edited database.
+# Each round routes the changed nets with every other wire held, copies the
+# route into the edited database and checks the router's rules around it.
+# Exit code 3 of either step means that held neighbours blocked a pin or
+# broke a rule with a routed net, and were released for the next round.
 $(ECO1_DIR)/5_3_eco.odb: $(ECO1_DIR)/stamps/route.sha256 | $(ECO1_DIR)/logs
-	rm -f $(ECO1_DIR)/6_2_eco1_released.txt $(ECO1_DIR)/6_2_eco1_route_scratch.odb
+	rm -f $(ECO1_DIR)/6_2_eco1_released.txt $(ECO1_DIR)/6_2_eco1_route_scratch.odb $@
 	status=3; \
 	for round in $$(seq 1 $(ECO1_ROUNDS)); do \
 	    status=0; \
 	    $(ECO1_ENV) openroad -python -exit -threads $(FLOW_THREADS) flow/eco1_route.py 2>&1 \
 	        | tee $(ECO1_DIR)/logs/6_2_eco1_route_$$round.log || status=$$?; \
+	    [ $$status -eq 3 ] && continue; \
+	    [ $$status -eq 0 ] || break; \
+	    $(ECO1_ENV) openroad -python -exit flow/eco1_splice.py 2>&1 \
+	        | tee $(ECO1_DIR)/logs/6_3_eco1_splice_$$round.log || { status=$$?; break; }; \
+	    $(ECO1_ENV) $(OPENROAD) flow/eco1_check.tcl 2>&1 \
+	        | tee $(ECO1_DIR)/logs/6_3_eco1_check_$$round.log || status=$$?; \
 	    [ $$status -eq 3 ] || break; \
 	done; \
-	if [ $$status -ne 0 ]; then echo "eco1: route ended with status $$status"; exit 1; fi
-	$(ECO1_ENV) openroad -python -exit flow/eco1_splice.py 2>&1 | tee $(ECO1_DIR)/logs/6_3_eco1_splice.log
+	if [ $$status -ne 0 ]; then rm -f $@; echo "eco1: route ended with status $$status"; exit 1; fi
 
 $(ECO1_DIR)/6_final.odb: $(ECO1_DIR)/stamps/final.sha256 | $(ECO1_DIR)/logs
 	time $(ECO1_ENV) $(OPENROAD) flow/final.tcl 2>&1 | tee $(ECO1_DIR)/logs/6_final.log
