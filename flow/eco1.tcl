@@ -13,9 +13,12 @@ set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 
 # The incremental global route starts from the base's own guides, so only
-# the nets whose pins change are routed again
-set_routing_layers -signal $signal_layers -clock $clock_layers
-set_global_routing_layer_adjustment $signal_layers $layer_adjustment
+# the nets whose pins change are routed again. The change keeps off M7, so
+# that V6 and M7 stay the base's masks (run 31 rerouted net3798 through a
+# VIA67 when M7 was open to it).
+set change_layers M2-M6
+set_routing_layers -signal $change_layers -clock $clock_layers
+set_global_routing_layer_adjustment $change_layers $layer_adjustment
 set_global_routing_layer_adjustment M6 $m6_adjustment
 global_route -start_incremental
 

@@ -88,7 +88,8 @@ print(f"eco1 route: {held} nets held as {held_shapes} special shapes, "
 drc_report = os.path.join(build_dir, "6_2_eco1_route_drc.rpt")
 end_iteration = 20
 design.evalTclString(f"read_guides {os.path.join(build_dir, '6_1_eco1.guide')}")
-design.evalTclString("set_routing_layers -signal M2-M7")
+# M7 stays the base's, as in the incremental global route
+design.evalTclString("set_routing_layers -signal M2-M6")
 design.evalTclString(f"detailed_route -output_drc {drc_report} -droute_end_iter {end_iteration} -verbose 1")
 
 # Markers name their nets as "net:NAME"

@@ -197,11 +197,17 @@ build/coronet_ce_eco1/6_0_base_check.txt names it a trial. The stages took 13
 minutes from the base check to the last view.
 
 flow/eco1.tcl made the edits of Table 5, the same as in run 25, and changed
-11 nets. The first route round ended with one marker, a corner spacing
-between net8788 and the held net1654, which was released. The second round
-ended with no marker. The splice copied 10 routed nets (the two nets left
-with a tie cell alone have no wire), with shapes equal to the scratch route.
-
+11 nets. In the first route round the scratch router left one marker, a
+corner spacing between net8788 and the held net1654, which was released. The
+second round ended with no marker in the scratch route, but the router's own
+rule check on the spliced database, with every net regular, found three
+corner spacings between routed and held nets (net1619, net2518 and net1806),
+which the scratch route does not check against special shapes. The first
+sign-off run of the change (run 29, below) had found the same three, so the
+check now follows every splice, and those nets were released too. The third
+round ended with no marker in either. The 62 markers that the check lists in
+its window (96.5 to 192.5 um by 21.2 to 77.4 um) are all between nets that the
+change did not route, and the same check finds 62 there in the base.
 .. table:: Table 5. Edits of the change (build/coronet_ce_eco1/6_1_eco1_edits.rpt)
 
    ========================== ========= ======================= ============================== ==========
@@ -219,12 +225,13 @@ registers, and the reset nets are points of the core reset's buffer tree
 (net8788 behind one inverter). The other 52 groups and the rest of group 30
 stay tied low.
 
-The router rerouted 12 nets: the 11 changed nets (_012378_, _035382_,
+The router rerouted 15 nets: the 11 changed nets (_012378_, _035382_,
 eco1_u_config_default_range_1_d, eco1_u_config_default_range_2_d, net3798,
 net8788, spare_30_low and the four revision tie nets) and the released
-neighbour net1654. Every clock net and every other signal net kept its
-wires. The routed nets took 33, 114, 60, 6 and 47 um on M2 to M6 and 396
-vias.
+neighbours net1619, net1654, net1806 and net2518. 13 of them have wires (the
+two tie nets left with a tie cell alone have none). Every clock net and every
+other signal net kept its wires. The routed nets took 38, 133, 66, 12 and
+187 um on M2 to M6 and 526 vias.
 
 5.1 Timing against the base
 ---------------------------
