@@ -275,6 +275,9 @@ close $report
 
 global_route -end_incremental -verbose
 
+# The database keeps the base's layer range, which the later checks read
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
 write_guides [file join $build_dir 6_1_eco1.guide]
 write_db  [file join $build_dir 6_1_eco1_edit.odb]
 write_def [file join $build_dir 6_1_eco1_edit.def]
