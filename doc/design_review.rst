@@ -173,7 +173,7 @@ every case.
    R20 A metal-only change made in the RTL in place, with high     The change is a patch in eco/ applied to a     checksum comparison of   open
        a committed netlist, on a base whose post-route Vt          copy and a script on the rebuilt base, with    run 27 (fails on
        swaps follow the route, breaks the ECO rule and             its own configuration. Release 1.3 made no     instances); frozen check
-       cannot be rebuilt.                                          post-route swap, and neither did its rebuild,  of run 29
+       cannot be rebuilt.                                          post-route swap, and neither did its rebuild,  of run 33
                                                                    but the rebuild's clock-tree stage mirrored
                                                                    three cells otherwise (run 27), so make stops
                                                                    before the change.
@@ -181,18 +181,18 @@ every case.
    R21 A base rebuilt without wires reroutes every net,   medium   The change destroys and reroutes only the      release 1.3's stage      passes
        and a route that lands below zero has no repair             changed nets on the routed base, holding every table (run 22); frozen
        once Vt swaps are barred.                                   other net, and releases a held neighbour only  figures and slack of run
-                                                                   where a marker names it (11 changed and 1      29
-                                                                   released net in run 28). Release 1.3 closed
+                                                                   where a marker names it (11 changed and 3      33
+                                                                   released nets in run 32). Release 1.3 closed
                                                                    with +23.5 ps of setup, but with +3.6 ps of FF
                                                                    hold against the 10 ps aimed at.
 
-   R22 A frozen check started from release 1.4's own base medium   The frozen start is the database rebuilt from  frozen check of run 29;  partly
+   R22 A frozen check started from release 1.4's own base medium   The frozen start is the database rebuilt from  frozen check of run 33;  partly
        passes a shifted outline or pin.                            release 1.3's sources. Its outline and pins    checksum comparison of
                                                                    match release 1.3's record, its instances do   run 27
                                                                    not (run 27).
 
    R23 With layers naming the rerouted layers and except  high     layers names the layers that the change leaves frozen check of runs 26  passes
-       naming the spares, the frozen check fails on the            alone (V6 and M7); except is empty. M1 cannot  and 29
+       naming the spares, the frozen check fails on the            alone (V6 and M7); except is empty. M1 cannot  and 33
        first database.                                             be held, since each reconnected pin takes a
                                                                    new V1 via with its M1 enclosure (a run with
                                                                    M1 listed failed on 11 nets).
@@ -212,13 +212,16 @@ every case.
                                                                    comparison with the rebuilt base.
 
    R26 The change judged at global route, on few paths,   high     Every other net is held as special shapes      endpoint comparison of   passes
-       with the router free to move clock wires, can fail          during the route, and the change is compared   run 28; slack and clocks
-       only at sign-off.                                           with its base endpoint by endpoint at SS, TT   of run 29
-                                                                   and FF on extracted parasitics, with the
-                                                                   clock-pin transitions.
+       with the router free to move clock wires, can fail          during the route, the router's rule check runs run 32; slack, routing
+       only at sign-off.                                           on the spliced database with every net regular and clocks of run 33
+                                                                   (run 29 found three corner spacings that the
+                                                                   scratch route had missed), and the change is
+                                                                   compared with its base endpoint by endpoint at
+                                                                   SS, TT and FF on extracted parasitics, with
+                                                                   the clock-pin transitions.
 
    R27 The project's checks on the change read release    medium   Each check of the change reads its final       project checks of run    passes
-       1.3's bench, model and databases.                           database and the patched copy; the revision    29; checks-bad
+       1.3's bench, model and databases.                           database and the patched copy; the revision    33; checks-bad
                                                                    byte is read from the tie drivers and compared
                                                                    with the patched revision (it fails on the
                                                                    base); the scan flush reads the base's chain

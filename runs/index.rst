@@ -47,6 +47,14 @@ placer.
    22   d3e9ec8 (clone)   sign-off      +23.5     0          +3.6 FF   0         0 / 0     18,318    signoff_run22.rst
    23   run 22, d3e9ec8   sign-off      +23.5     0          +3.6 FF   0         0 / 0     18,318    signoff_run22.rst
    24   run 22, dcb2eea   release       +23.5     0          +3.6 FF   0         0 / 0     18,318    release_1_3.rst
+   25   604121e tree      change        +23.5     0          +3.6 FF   0         0         18,318    release_1_4.rst
+   26   run 25, 14f439a   early run     not run   not run    not run   0         not run 18,318    release_1_4.rst
+   27   11c94db (clone)   final, views  +19.4     0          +3.8 FF   0         0         18,317    release_1_4.rst
+   28   run 27, d217288   change        +19.4     0          +3.8 FF   0         0         18,317    release_1_4.rst
+   29   run 28, d217288   sign-off      +19.4     0          +3.8 FF   0         3 / 0    18,317    release_1_4.rst
+   30   run 27, d217288   release       +19.4     0          +3.8 FF   0         0 / 0     18,317    release_1_4.rst
+   31   run 27, e508e43   change        not kept  not kept   not kept  0         0         18,317    release_1_4.rst
+   32   run 27, 3cf8a95   change        +19.4     0          +3.8 FF   0         0         18,317    release_1_4.rst
    ==== ================= ============= ========= ========== ========= ========= ======= ========= =============================
 
 The clk_cp group met in every run (+537 ps or more). On run 2's database the
@@ -92,6 +100,16 @@ M4.W.5 markers of the macro access pads that stay open
 adds the metal-free ECO stage; its recorded run ends SIGNOFF OPEN with 26
 checks passed and drc and electrical open (signoff_run11.rst). The outline
 at RTL freeze is recorded in outline.rst.
+
+Runs 25 to 34 belong to the first metal-only change (release_1_4.rst). Run
+25 is the change made on run 22's database in the working tree and run 26 an
+early sign-off run of five checks on it. Run 27 rebuilt release 1.3's base
+in a clean clone, and differs from run 22 from the clock-tree stage on. Runs
+28, 31 and 32 are three builds of the change on run 27, run 29 the sign-off
+run of run 28 (routing failed on three corner spacings), and run 30
+``signoff run --release`` of coronet_ce on run 27. The DRC column of the
+builds of the change gives the markers with a routed net in the router's
+scratch route and rule check.
 
 Runs 12 and 13 closed release 1.0 (signoff_run13.rst). Run 14 is the release
 1.1 floorplan, with the macros unturned in full-height columns, judged at

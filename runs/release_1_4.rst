@@ -186,29 +186,49 @@ script was edited within release 1.4, so the choice of a base that rebuilds
 exactly (for example one without optimize_mirroring after the tree, or with
 the tree stage's database kept as the release's record) is left open.
 
-5 The change on the rebuilt base (run 28)
-=========================================
+5 The change on the rebuilt base (runs 28 to 32)
+================================================
 
 Since run 27 is not release 1.3's base, the change was made on it as a trial,
-``make eco1-signoff ECO1_ON_REBUILT_BASE=1`` in the same clone (run 28, at
-commit d217288, 8 threads). Its result is a change in metal and via layers
-only on run 27's database, and it is not a change of release 1.3's masks.
-build/coronet_ce_eco1/6_0_base_check.txt names it a trial. The stages took 13
-minutes from the base check to the last view.
+``make eco1-signoff ECO1_ON_REBUILT_BASE=1`` in the same clone (8 threads).
+Its result is a change in metal and via layers only on run 27's database,
+and it is not a change of release 1.3's masks.
+build/coronet_ce_eco1/6_0_base_check.txt names it a trial. It took three
+builds, each started from run 27 again:
 
-flow/eco1.tcl made the edits of Table 5, the same as in run 25, and changed
-11 nets. In the first route round the scratch router left one marker, a
-corner spacing between net8788 and the held net1654, which was released. The
-second round ended with no marker in the scratch route, but the router's own
-rule check on the spliced database, with every net regular, found three
-corner spacings between routed and held nets (net1619, net2518 and net1806),
-which the scratch route does not check against special shapes. The first
-sign-off run of the change (run 29, below) had found the same three, so the
-check now follows every splice, and those nets were released too. The third
-round ended with no marker in either. The 62 markers that the check lists in
-its window (96.5 to 192.5 um by 21.2 to 77.4 um) are all between nets that the
-change did not route, and the same check finds 62 there in the base.
-.. table:: Table 5. Edits of the change (build/coronet_ce_eco1/6_1_eco1_edits.rpt)
+.. table:: Table 5. Builds of the change on run 27
+
+   ===== ======== ================================================= ==================================================
+   Run   Commit   Route                                             Result
+   ===== ======== ================================================= ==================================================
+   28    d217288  M2 to M7, scratch-route markers only (2 rounds)   sign-off run 29: routing fails, 3 corner spacings
+                                                                    between routed and held nets
+   31    e508e43  M2 to M7, with the router's rule check after each the change's net3798 took two VIA67s and an M7
+                  splice (3 rounds)                                 shape; its sign-off run was stopped
+   32    3cf8a95  M2 to M6, with the rule check (4 rounds)          the change of this record, sign-off run 33
+   ===== ======== ================================================= ==================================================
+
+The scratch router sees held nets as special shapes and checks no corner
+spacing against them, so run 28's route ended clean in the scratch session and
+failed sign-off's routing check. Since run 31 the router's own rule check
+(drt::check_drc) runs on the spliced database around the routed nets with
+every net regular, and a held net in a marker with a routed net is released
+for the next round. Since run 32 the change is routed on M2 to M6 only, so
+that V6 and M7 stay the base's masks. Run 32's first attempt stopped in the
+rule check on base guides above M6 (DRT-0155), and the edited database now
+keeps the base's layer range.
+
+In run 32, flow/eco1.tcl made the edits of Table 6 and changed 11 nets. The
+first round's scratch route left one marker, a corner spacing between net8788
+and the held net1654, which was released. The rule check then found one
+corner spacing between _012378_ and net2518 after the second round, and one
+between net8788 and cfg_write_data[26] after the third, and released both.
+The fourth round ended with no marker in the scratch route and none with a
+routed net in the rule check. The 19 markers that the check lists in its
+window (93.1 to 170.3 um by 21.2 to 77.4 um) are between nets that the change
+did not route, and the same check finds 19 there in run 27.
+
+.. table:: Table 6. Edits of the change (build/coronet_ce_eco1/6_1_eco1_edits.rpt)
 
    ========================== ========= ======================= ============================== ==========
    Register                   Change    Cell                    Input net                      Distance
@@ -225,13 +245,14 @@ registers, and the reset nets are points of the core reset's buffer tree
 (net8788 behind one inverter). The other 52 groups and the rest of group 30
 stay tied low.
 
-The router rerouted 15 nets: the 11 changed nets (_012378_, _035382_,
+The router rerouted 14 nets: the 11 changed nets (_012378_, _035382_,
 eco1_u_config_default_range_1_d, eco1_u_config_default_range_2_d, net3798,
 net8788, spare_30_low and the four revision tie nets) and the released
-neighbours net1619, net1654, net1806 and net2518. 13 of them have wires (the
-two tie nets left with a tie cell alone have none). Every clock net and every
-other signal net kept its wires. The routed nets took 38, 133, 66, 12 and
-187 um on M2 to M6 and 526 vias.
+neighbours net1654, net2518 and cfg_write_data[26]. 12 of them have wires
+(the two tie nets left with a tie cell alone have none). Every clock net and
+every other signal net kept its wires. The routed nets took 37, 169, 78, 6
+and 49 um on M2 to M6 and 516 vias. The stages took 13 minutes from the base
+check to the last view, of which the four route rounds took 10.
 
 5.1 Timing against the base
 ---------------------------
@@ -240,25 +261,28 @@ Each build's final database and extracted parasitics were timed one corner
 to a session (``make eco1-record``, scripts/endpoint_slacks.tcl) over 68,248
 setup, hold and clock-pin entries, and compared entry by entry
 (scripts/endpoint_compare.py, build/coronet_ce_eco1/endpoints_compare_*.txt).
+Table 7 gives the result for run 32.
 
-.. table:: Table 6. The change against its base, endpoint by endpoint
+.. table:: Table 7. The change against its base, endpoint by endpoint
 
    ====== =============================== =============== =================== ============= ============================
    Corner Worst setup (ps), base / change Worst hold (ps) Clock-pin slew (ps) Entries moved Largest loss elsewhere
    ====== =============================== =============== =================== ============= ============================
-   SS     19.44 / 19.44                   15.81 / 15.80   69.07 / 69.07       4,268         hold -7.6 ps, SRAM wd_in[74]
-   TT     209.60 / 209.60                 16.93 / 16.93   56.62 / 56.62       3,372         setup -6.8 ps, reset paths
-   FF     328.52 / 328.52                 0.55 / 0.52     50.56 / 50.56       3,078         setup -6.9 ps, reset paths
+   SS     19.44 / 19.44                   15.81 / 15.80   69.07 / 69.07       3,782         hold -7.6 ps, SRAM wd_in[74]
+   TT     209.60 / 209.60                 16.93 / 16.93   56.62 / 56.62       3,535         setup -6.8 ps, reset paths
+   FF     328.52 / 328.52                 0.55 / 0.53     50.56 / 50.56       3,249         setup -6.9 ps, reset paths
    ====== =============================== =============== =================== ============= ============================
 
 Entries moved counts the entries whose value moved by 0.05 ps or more. The
 worst setup and hold endpoints and the worst clock pin are the same in
-both, and no clock pin moved. The new gates take 61.8 and 58.5 ps of setup
-at SS from the two changed D inputs, which keep 204.8 ps or more. The reset
-paths on net8788 and net3798 lose up to 6.9 ps of setup, with 589 ps or more
+both. No clock net was rerouted, and the clock-pin transitions moved by
+0.08 ps or less (39 pins at SS by 0.05 ps or more), through the coupling of
+the rerouted nets. The new gates take 63.5 and 58.0 ps of setup
+at SS from the two changed D inputs, which keep 203.2 ps or more. The reset
+paths on net8788 and net3798 lose up to 6.9 ps of setup, with 269 ps or more
 left at SS. The worst FF hold entries of this reading start at
 ports: the scan input of scrub_interval[1], fed from a scan_in pin (0.55 and
-0.52 ps), and desc_popped_q (3.66 ps in both). The reading takes the SDC's
+0.53 ps), and desc_popped_q (3.66 and 3.67 ps). The reading takes the SDC's
 port delays without the port drivers and modes of the sign-off
 configuration, which is the likely cause, not verified. At the tag SRAM's
 wd_in[12], the worst FF hold endpoint of sign-off and of the flow's report,
@@ -271,31 +295,81 @@ The change's database keeps run 27's instance and outline checksums, so no
 cell was added, removed, moved, resized or swapped. Its wire sums differ on
 M1 to M6 and V1 to V5, through the routed nets' vias and wires, and equal the
 base on V6, M7 and the supply wiring. The per-layer comparison of the two GDS
-files (``make gds-layers``) gives the mask list of Table 7.
+files (``make gds-layers``) gives the mask list of Table 8.
 
-.. table:: Table 7. GDS layers of the change against run 27
+.. table:: Table 8. GDS layers of run 32 against run 27
 
    ===== ==== ============================================ ===================
    Layer Name Top-cell shapes, change and base             Via placements
    ===== ==== ============================================ ===================
-   19/0  M1   equal (1,097)                                VIA12 (70 changed)
+   19/0  M1   equal (1,097)                                VIA12 (74 changed)
    21/0  V1   equal                                        VIA12
-   20/0  M2   321,035 and 321,032 (120 added, 117 removed) VIA12, VIA23
-   25/0  V2   equal                                        VIA23 (259 changed)
-   30/0  M3   287,161 and 287,109 (156 added, 104 removed) VIA23, VIA34
-   35/0  V3   equal                                        VIA34 (134 changed)
-   40/0  M4   54,467 and 54,423 (69 added, 25 removed)     VIA34, VIA45
-   45/0  V4   equal                                        VIA45 (26 changed)
-   50/0  M5   10,104 and 10,097 (13 added, 6 removed)      VIA45, VIA56
-   55/0  V5   equal                                        VIA56 (4 changed)
-   60/0  M6   2,488 and 2,488 (1 added, 1 removed)         VIA56
+   20/0  M2   321,031 and 321,032 (144 added, 145 removed) VIA12, VIA23
+   25/0  V2   equal                                        VIA23 (326 changed)
+   30/0  M3   287,151 and 287,109 (190 added, 148 removed) VIA23, VIA34
+   35/0  V3   equal                                        VIA34 (171 changed)
+   40/0  M4   54,465 and 54,423 (82 added, 40 removed)     VIA34, VIA45
+   45/0  V4   equal                                        VIA45 (35 changed)
+   50/0  M5   10,114 and 10,097 (23 added, 6 removed)      VIA45, VIA56
+   55/0  V5   equal                                        VIA56 (9 changed)
+   60/0  M6   2,491 and 2,488 (4 added, 1 removed)         VIA56
+   65/0  V6   equal                                        none
    70/0  M7   equal (187)                                  none
    ===== ==== ============================================ ===================
 
 Eleven masks change, M1 to M6 and V1 to V5. V6 and M7 are equal, as are
 every base layer, the pin and label layers and the 192 cell definitions.
-M1 changes only by the enclosures of the 70 VIA12 placements at the
+M1 changes only by the enclosures of the 74 VIA12 placements at the
 reconnected pins. Against release 1.3 itself every metal and via mask of the
 change would be new, since run 27's wires differ from release 1.3's record
 (R25), and its base layers differ in the three mirrored cells and the repairs
 that followed.
+
+7 Views and checksums
+=====================
+
+``make eco1-handoff`` writes the change's views from run 32's final database
+into build/coronet_ce_eco1/handoff/, each Liberty corner and each SDC in a
+session of its own. Table 10 gives their checksums with run 27's. The LEF is
+the rebuilt base's, byte for byte, and so is the shift-mode SDC. Release 1.3
+recorded no view checksums, so none can be compared with it. Nothing
+generated is committed.
+
+.. table:: Table 10. Hand-off views of the change (run 32) and of the rebuilt base (run 27), SHA-256
+
+   ===================== ============= ================================ ================================
+   File                  Size (bytes)  Run 32 (first 32 hex digits)     Run 27 (first 32 hex digits)
+   ===================== ============= ================================ ================================
+   coronet_ce.gds        117,148,856   15f5eb0b53088a18b6e4649606ce6684 2ab6b9746352681c6fb2331b812a5209
+   coronet_ce.lef        299,842       b1e32c15f822c72429051a01012bc2de b1e32c15f822c72429051a01012bc2de
+   coronet_ce.v          8,169,197     6db402037964e06412f636f127db442f e2a9964bebb67558eaf8fb5b61beb961
+   coronet_ce.spef       119,236,979   3c83b51cd023378df473e992fd6a09a9 68968c38d66efe8b1c8a2fd7e943b717
+   coronet_ce_SS.lib     442,326       71de9ef641e91e579d5e1cf887688537 dddd0355ad6a2c6eed41f25f8f458e5a
+   coronet_ce_TT.lib     441,949       91b5609d8a95a28565620588e7fd76ac 451b702223545075a47c475ff2c1b6d3
+   coronet_ce_FF.lib     440,842       303f890137457579201595348e3c7c6b 96ea8fb78f2c5ba181648a0663f15bd1
+   coronet_ce_func.sdc   218,560       10992614af8a81ac1bdaeb5836524280 d5325e1ed76d188a2c78417ef1e5b0d1
+   coronet_ce_shift.sdc  223,610       98791f1c8eae1b5ef8357f754a2c43fc 98791f1c8eae1b5ef8357f754a2c43fc
+   ===================== ============= ================================ ================================
+
+The checksums of the databases and GDS files, with a sum per routing and cut
+layer and per GDS layer, are in runs/base_checksum_run27.txt (the rebuilt
+base) and runs/eco1_checksum_run32.txt (the change), written by
+scripts/base_checksum.py. The instance and outline sums of the two are equal.
+runs/eco1_masks_run32.txt lists the GDS layers that differ, written by
+scripts/gds_layers.py.
+
+6 Sign-off runs
+===============
+
+Run 29, the recorded sign-off run of run 28, failed the routing check on
+three corner spacings between routed and held nets
+(eco1_u_config_default_range_1_d and net2518 on M3 at 107.811, 50.286 um,
+eco1_u_config_default_range_2_d and net1619 on M4 at 104.419, 51.348 um,
+net1806 and net3798 on M4 at 106.645, 54.084 um), which the scratch route had
+not reported. Its other checks that had ended by then passed, frozen (8 of
+8) and drc (seed 1) among them, and it was stopped. Run 30 is ``signoff run
+signoff/coronet_ce.toml --release`` on run 27 at commit d217288: SIGNOFF PASS
+with 29 checks passed, the record check among them (17 of 17 figures within
+2% of run 23's), setup +19.4 ps at SS, hold +15.8 ps at SS, +16.9 ps at TT
+and +3.8 ps at FF, IR drop 2.40%, port skew 39.2 ps, clock-pin slew 56.6 ps
+at TT and 73.3 mW (49 min 37 s at 6 threads).

@@ -48,12 +48,14 @@ and a script on the rebuilt base, signed off by its own configuration,
 `signoff/coronet_ce_eco1.toml`. The rebuild of release 1.3's base (run 27)
 does not repeat it: the clock-tree stage's mirroring step turned three cells
 otherwise than in run 22, and the final database's instance checksum differs
-from the release record, so `make` stops before the change. The change was
-made on the rebuilt base as a trial (run 28, `ECO1_ON_REBUILT_BASE=1`): two
-spare gates and two tie connections, 11 changed nets and one released
-neighbour rerouted, no cell added, moved or resized, 11 masks (M1 to M6, V1
-to V5) against run 27. RUN29_SENTENCE It is a metal-only change of run 27's
-base, not of release 1.3's masks, so it is not named a release.
+from the release record, so `make` stops before the change. The rebuilt base
+itself signs off (`signoff run --release`, run 30: SIGNOFF PASS, 29 checks).
+The change was made on the rebuilt base as a named trial (run 32,
+`ECO1_ON_REBUILT_BASE=1`): two spare gates and two tie connections, 11
+changed nets and three released neighbours rerouted on M2 to M6, no cell
+added, moved or resized, 11 masks (M1 to M6, V1 to V5) against run 27.
+Its sign-off runs are in `runs/release_1_4.rst`, section 6. It is a metal-only change of run 27's base, not of
+release 1.3's masks, so it is not named a release.
 
 ## Targets and measured results
 
