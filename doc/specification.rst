@@ -706,21 +706,26 @@ The change is made in these steps, each a make target in flow/eco1.mk.
    reset value. Any other kind of change stops the script. No cell is added,
    removed, moved, resized or swapped.
 5. The changed nets lose their wires and get new guides from an incremental
-   global route. flow/eco1_route.py reads the edited design from its DEF into a
-   scratch session, makes every other routed net special with its wires and
-   vias as special shapes, so that the router cannot move them, and routes the
-   changed nets. A held net that a DRC marker names, other than a clock net, is
-   released and routed in the next round, up to six rounds.
-6. flow/eco1_splice.py copies the routed nets into the edited database, checks
-   that their shapes equal the scratch route, and the final stage of the base
-   writes the change's database, netlist, parasitics and GDS.
+   global route on M2 to M6, so that V6 and M7 stay the base's masks.
+   flow/eco1_route.py reads the edited design from its DEF into a scratch
+   session, makes every other routed net special with its wires and vias as
+   special shapes, so that the router cannot move them, and routes the
+   changed nets on M2 to M6.
+6. flow/eco1_splice.py copies the routed nets into the edited database and
+   checks that their shapes equal the scratch route. The router's rule check
+   (flow/eco1_check.tcl) then runs around them with every net regular,
+   because the scratch route checks no corner spacing against special shapes.
+   A held net that a marker of either step names with a routed net, other
+   than a clock net, is released and routed in the next round, up to six
+   rounds. The final stage of the base then writes the change's database,
+   netlist, parasitics and GDS.
 
 The change is accepted on its own sign-off configuration,
 signoff/coronet_ce_eco1.toml, with the same limits as the base. Its frozen
 table starts from the rebuilt base and keeps the base layers, placement, clock
 tree, pins, pin order and outline, and its layers list names the routing
-layers that the change leaves alone. A reconnected pin takes a new V1 via,
-whose M1 enclosure counts as a change of M1, so M1 cannot be held. Timing is
+layers that the change leaves alone (V6 and M7). A reconnected pin takes a new
+V1 via, whose M1 enclosure counts as a change of M1, so M1 cannot be held. Timing is
 compared with the base endpoint by endpoint at SS, TT and FF on each build's
 extracted parasitics (scripts/endpoint_slacks.tcl and endpoint_compare.py),
 with the transition at every register clock pin.
