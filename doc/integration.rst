@@ -333,26 +333,27 @@ before its tree fans out (Coronet-CE specification, section 9).
 Table 7 gives the mean arrival of the rising clock edge at the block's
 registers, counted from the block's clock pin, and how far the farthest port
 register lies from that mean. The figures are from the clocks check of
-sign-off run 19 in the functional mode, over 492 clk_core and 87 clk_cp port
-registers.
+sign-off run 33 of the first metal-only change in the functional mode, over
+492 clk_core and 85 clk_cp port registers. The change reroutes no clock net,
+and run 30 on its base gives the same figures.
 
-.. table:: Table 7. Clock arrival at the registers (run 19)
+.. table:: Table 7. Clock arrival at the registers (run 33)
 
    ========= ======== ============== ==================================
    Clock     Corner   Mean (ps)      Farthest port register (ps)
    ========= ======== ============== ==================================
-   clk_core  SS       399.6          41.7
-   clk_core  TT       303.2          32.5
-   clk_core  FF       248.2          28.1
-   clk_cp    SS       128.1          7.0
-   clk_cp    TT       94.8           4.6
-   clk_cp    FF       75.7           3.4
+   clk_core  SS       387.6          39.2
+   clk_core  TT       294.1          36.8
+   clk_core  FF       240.7          36.3
+   clk_cp    SS       130.4          6.9
+   clk_cp    TT       96.3           5.4
+   clk_cp    FF       76.7           4.5
    ========= ======== ============== ==================================
 
 The port budgets of the Coronet-CE specification, section 11, count from this
 mean arrival. The chip meets them when its registers on the port paths are
 clocked at the mean arrival and its own part of each path fits the budget.
-At SS, for example, a request bit launched by a chip register clocked 400 ps
+At SS, for example, a request bit launched by a chip register clocked 388 ps
 after the edge at the block's clk_core pin must reach its pin within 445 ps,
 and a descriptor bit may take 445 ps of chip wiring and logic to a register
 clocked at the same instant. Every minimum delay is 0, so the chip needs no
@@ -487,6 +488,9 @@ these masks, from a per-layer comparison of the two GDS files:
    unchanged    every base layer, V6, M7, and the pin and label layers
    ============ =========================================================
 
-The chip needs nothing else from the change: the port arcs (Table 4) are
-those of release 1.3, and the IR drop (Table 6) and clock arrivals (Table 7)
-are the change's own.
+The change's sign-off run 33 ended SIGNOFF PASS with 29 checks passed, its
+frozen check holding base layers, placement, clock tree, pins, pin order,
+outline, V6 and M7 with no change, and 14 nets rerouted. The chip needs
+nothing else from the change: the port arcs (Table 4) are those of release
+1.3, and the IR drop (Table 6) and clock arrivals (Table 7) are the change's
+own.

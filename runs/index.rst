@@ -55,6 +55,7 @@ placer.
    30   run 27, d217288   release       +19.4     0          +3.8 FF   0         0 / 0     18,317    release_1_4.rst
    31   run 27, e508e43   change        not kept  not kept   not kept  0         0         18,317    release_1_4.rst
    32   run 27, 3cf8a95   change        +19.4     0          +3.8 FF   0         0         18,317    release_1_4.rst
+   33   run 32, 3cf8a95   sign-off      +19.4     0          +3.8 FF   0         0 / 0     18,317    release_1_4.rst
    ==== ================= ============= ========= ========== ========= ========= ======= ========= =============================
 
 The clk_cp group met in every run (+537 ps or more). On run 2's database the
@@ -106,8 +107,9 @@ Runs 25 to 34 belong to the first metal-only change (release_1_4.rst). Run
 early sign-off run of five checks on it. Run 27 rebuilt release 1.3's base
 in a clean clone, and differs from run 22 from the clock-tree stage on. Runs
 28, 31 and 32 are three builds of the change on run 27, run 29 the sign-off
-run of run 28 (routing failed on three corner spacings), and run 30
-``signoff run --release`` of coronet_ce on run 27. The DRC column of the
+run of run 28 (routing failed on three corner spacings), run 30
+``signoff run --release`` of coronet_ce on run 27, and run 33 the recorded
+sign-off run of run 32, the change as it stands (SIGNOFF PASS). The DRC column of the
 builds of the change gives the markers with a routed net in the router's
 scratch route and rule check.
 

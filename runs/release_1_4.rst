@@ -367,9 +367,119 @@ three corner spacings between routed and held nets
 eco1_u_config_default_range_2_d and net1619 on M4 at 104.419, 51.348 um,
 net1806 and net3798 on M4 at 106.645, 54.084 um), which the scratch route had
 not reported. Its other checks that had ended by then passed, frozen (8 of
+8) and drc (seed 1) among them, and it was stopped. The sign-off run of run
+31 was stopped when the mask comparison showed V6 and M7 changed.
+
+Run 30 is ``signoff run signoff/coronet_ce.toml --release`` on run 27 at
+commit d217288: SIGNOFF PASS with 29 checks passed, the record check among
+them (17 of 17 figures within 2% of run 23's), in 49 min 37 s at 6 threads.
+
+Run 33 is ``make eco1-signoff ECO1_ON_REBUILT_BASE=1 SIGNOFF_FLAGS=--record``
+on run 32 at commit 3cf8a95, the sign-off run with --record beside the
+project's checks of the change. It ended **SIGNOFF PASS** for
+coronet_ce_eco1 with 29 checks passed (antenna, rebuilt, levels, faults and
+record not applicable), and every project check passed. The drc check also
+passed under seeds 2 and 3, each in a run of its own (1,886 and 1,968 s, 71 of
+the 351 windows each). Table 9 compares the two sign-off runs.
+
+.. table:: Table 9. Sign-off figures of the rebuilt base (run 30) and of the change (run 33)
+
+   ==================================== ======================= ================================
+   Figure                               Run 30 (base)           Run 33 (change)
+   ==================================== ======================= ================================
+   verdict                              SIGNOFF PASS            SIGNOFF PASS
+   setup, func SS                       +19.4 ps                +19.4 ps
+   setup, shift SS                      +198.4 ps               +198.4 ps
+   hold, SS / TT / FF                   +15.8 / +16.9 / +3.8 ps +15.8 / +16.9 / +3.8 ps
+   static IR drop, VDD / VSS            2.40% / 2.36%           2.40% / 2.36%
+   port skew, clk_core SS               39.2 ps                 39.2 ps
+   clock-pin slew, TT                   56.6 ps                 56.6 ps
+   power, TT workload                   73.31 mW                73.32 mW
+   wire length                          463,880 um              463,934 um
+   synthesized cells                    60,965                  60,852 (patched copy)
+   placed cells                         66,098                  66,098
+   frozen                               not applicable          8 of 8, layers V6 and M7
+   cells added, removed, resized, moved not applicable          0, 0, 0, 0
+   nets rerouted                        not applicable          14
+   bench, coverage, mutants             pass                    pass (patched bench)
+   equiv, rtl, gatesim                  pass                    pass (patched synthesis and RTL)
+   ==================================== ======================= ================================
+
+The project's checks of the change read its final database and the patched
+copy (R27): track share M6 7.85% and M7 18.52%, SLVT 5.53% of 66,098 cells,
+16 chains flushed in 969 cycles against run 27's chain report, revision 0x02
+read from the tie drivers (the same check reads 0x01 on the base and fails
+when 0x02 is expected), four-state run with ID 43450002, reset-random 24 of 24,
+port arcs of 20 ports at SS, TT and FF, and the feed points of the change's
+configuration equal to the base's and to its grid.
+
+7 Views and checksums
+=====================
+
+``make eco1-handoff`` writes the change's views from run 32's final database
+into build/coronet_ce_eco1/handoff/, each Liberty corner and each SDC in a
+session of its own. Table 10 gives their checksums with run 27's. The LEF is
+the rebuilt base's, byte for byte, and so is the shift-mode SDC. Release 1.3
+recorded no view checksums, so none can be compared with it. Nothing
+generated is committed.
+
+.. table:: Table 10. Hand-off views of the change (run 32) and of the rebuilt base (run 27), SHA-256
+
+   ===================== ============= ================================ ================================
+   File                  Size (bytes)  Run 32 (first 32 hex digits)     Run 27 (first 32 hex digits)
+   ===================== ============= ================================ ================================
+   coronet_ce.gds        117,148,856   15f5eb0b53088a18b6e4649606ce6684 2ab6b9746352681c6fb2331b812a5209
+   coronet_ce.lef        299,842       b1e32c15f822c72429051a01012bc2de b1e32c15f822c72429051a01012bc2de
+   coronet_ce.v          8,169,197     6db402037964e06412f636f127db442f e2a9964bebb67558eaf8fb5b61beb961
+   coronet_ce.spef       119,236,979   3c83b51cd023378df473e992fd6a09a9 68968c38d66efe8b1c8a2fd7e943b717
+   coronet_ce_SS.lib     442,326       71de9ef641e91e579d5e1cf887688537 dddd0355ad6a2c6eed41f25f8f458e5a
+   coronet_ce_TT.lib     441,949       91b5609d8a95a28565620588e7fd76ac 451b702223545075a47c475ff2c1b6d3
+   coronet_ce_FF.lib     440,842       303f890137457579201595348e3c7c6b 96ea8fb78f2c5ba181648a0663f15bd1
+   coronet_ce_func.sdc   218,560       10992614af8a81ac1bdaeb5836524280 d5325e1ed76d188a2c78417ef1e5b0d1
+   coronet_ce_shift.sdc  223,610       98791f1c8eae1b5ef8357f754a2c43fc 98791f1c8eae1b5ef8357f754a2c43fc
+   ===================== ============= ================================ ================================
+
+The checksums of the databases and GDS files, with a sum per routing and cut
+layer and per GDS layer, are in runs/base_checksum_run27.txt (the rebuilt
+base) and runs/eco1_checksum_run32.txt (the change), written by
+scripts/base_checksum.py. The instance and outline sums of the two are equal.
+runs/eco1_masks_run32.txt lists the GDS layers that differ, written by
+scripts/gds_layers.py.
+
+6 Sign-off runs
+===============
+
+Run 29, the recorded sign-off run of run 28, failed the routing check on
+three corner spacings between routed and held nets
+(eco1_u_config_default_range_1_d and net2518 on M3 at 107.811, 50.286 um,
+eco1_u_config_default_range_2_d and net1619 on M4 at 104.419, 51.348 um,
+net1806 and net3798 on M4 at 106.645, 54.084 um), which the scratch route had
+not reported. Its other checks that had ended by then passed, frozen (8 of
 8) and drc (seed 1) among them, and it was stopped. Run 30 is ``signoff run
 signoff/coronet_ce.toml --release`` on run 27 at commit d217288: SIGNOFF PASS
 with 29 checks passed, the record check among them (17 of 17 figures within
 2% of run 23's), setup +19.4 ps at SS, hold +15.8 ps at SS, +16.9 ps at TT
 and +3.8 ps at FF, IR drop 2.40%, port skew 39.2 ps, clock-pin slew 56.6 ps
 at TT and 73.3 mW (49 min 37 s at 6 threads).
+
+8 Open items
+============
+
+- Release 1.3's base does not rebuild exactly (section 4), so make stops
+  before the change and the change is a trial on run 27, not a change of
+  release 1.3's masks. A base that rebuilds exactly, and a release built on
+  it, need a decision. No base script was edited.
+- M1 cannot be held by the frozen check, since every reconnected pin takes a
+  new V1 via. The change keeps V6 and M7 only.
+- The scratch route does not check corner spacing against the held special
+  shapes. The router's rule check after each splice covers it, at the cost of
+  releasing the neighbours that it names (three in run 32).
+- The unused tie cell of each revision bit has an open pin that the base's
+  route may cover, and the change must then release the covering net (net1654
+  in every build on run 27).
+- FF hold stays +3.8 ps, release 1.3's open item, whose fix needs a new base.
+- The one-corner endpoint reading differs from sign-off at ports (section
+  5.1); the cause is likely the port drivers and was not verified.
+- Runs 25 and 26 were made on run 22's database in the working tree, and run
+  26's frozen layers were set in that tree before the configuration's list
+  was committed.

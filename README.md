@@ -54,8 +54,14 @@ The change was made on the rebuilt base as a named trial (run 32,
 `ECO1_ON_REBUILT_BASE=1`): two spare gates and two tie connections, 11
 changed nets and three released neighbours rerouted on M2 to M6, no cell
 added, moved or resized, 11 masks (M1 to M6, V1 to V5) against run 27.
-Its sign-off runs are in `runs/release_1_4.rst`, section 6. It is a metal-only change of run 27's base, not of
-release 1.3's masks, so it is not named a release.
+Its recorded sign-off run 33 ends **SIGNOFF PASS** for `coronet_ce_eco1`
+with 29 checks passed, the frozen check holding base layers, placement,
+clock tree, pins, pin order, outline, V6 and M7 against run 27, and every
+project check of `make eco1-signoff` passes. It is a metal-only change of run
+27's base, not of release 1.3's masks, so it is not named a release. The
+figures of this page and of the integration notes' port-arc, IR-drop and
+clock-arrival tables are from commit `3cf8a95` (runs 27 to 33) where they
+concern the change, and from runs 22 to 24 where they concern release 1.3.
 
 ## Targets and measured results
 
@@ -94,6 +100,19 @@ route may not; release 1.3's routed base made no Vt swap after the route.
 | Coverage | 90% of lines and branches | 99.8% of lines, 99.6% of branches | met |
 | Mutants | sign-off bars | passes (`runs/reset_and_mutants.rst`, section 7) | met |
 | Base checksums | release 1.4 rebuilds release 1.3's base | instances, outline and pins, and wires of run 22's final database in `runs/base_checksum.txt` (`make base-checksum-check`) | recorded |
+
+The first metal-only change, `coronet_ce_eco1`, is judged against its own
+targets on the rebuilt base (runs 27 to 33, `runs/release_1_4.rst`):
+
+| Target | Requirement | Measured | Status |
+|---|---|---|---|
+| Rebuilt base equals release 1.3 | instance and outline checksums of `runs/base_checksum.txt` | outline equal; instances differ (526,527 against 526,497), from the clock-tree stage's mirroring in run 27 | open |
+| Function of the change | ID 0x43450002, DEFAULT_RANGE 12 after reset, range 12 in every generation word | `make eco1-test` passes on the patched copy and fails on release 1.3's RTL with the 10 expected lines | met |
+| Sign-off of the change | SIGNOFF PASS with the base's limits | run 33: SIGNOFF PASS, 29 checks; drc also under seeds 2 and 3; every project check of `eco1-signoff` passes | met on run 27's base |
+| Cells | none added, removed, moved or resized | 0, 0, 0, 0 (frozen check, instance checksum equal to run 27's) | met |
+| Nets rerouted | recorded | 14 (11 changed, 3 released neighbours); no clock net | recorded |
+| Masks | as few as the route allows | 11 (M1 to M6, V1 to V5); V6, M7 and every base layer equal to run 27's | recorded |
+| Timing against the base | every endpoint at SS, TT and FF | worst setup, hold and clock-pin slew unchanged; the changed D inputs keep 203 ps of setup at SS; clock pins move by 0.08 ps at most | met |
 
 ## Tools
 
