@@ -488,7 +488,8 @@ these masks, from a per-layer comparison of the two GDS files:
    unchanged    every base layer, V6, M7, and the pin and label layers
    ============ =========================================================
 
-The change's sign-off run 33 ended SIGNOFF PASS with 29 checks passed, its
+The change's sign-off run 33 ended SIGNOFF PASS with 29 checks passed, and
+``signoff run --release`` on it (run 34) with 30, its
 frozen check holding base layers, placement, clock tree, pins, pin order,
 outline, V6 and M7 with no change, and 14 nets rerouted. The chip needs
 nothing else from the change: the port arcs (Table 4) are those of release

@@ -56,6 +56,7 @@ placer.
    31   run 27, e508e43   change        not kept  not kept   not kept  0         0         18,317    release_1_4.rst
    32   run 27, 3cf8a95   change        +19.4     0          +3.8 FF   0         0         18,317    release_1_4.rst
    33   run 32, 3cf8a95   sign-off      +19.4     0          +3.8 FF   0         0 / 0     18,317    release_1_4.rst
+   34   run 32, 6624b21   release       +19.4     0          +3.8 FF   0         0 / 0     18,317    release_1_4.rst
    ==== ================= ============= ========= ========== ========= ========= ======= ========= =============================
 
 The clk_cp group met in every run (+537 ps or more). On run 2's database the
@@ -109,7 +110,8 @@ in a clean clone, and differs from run 22 from the clock-tree stage on. Runs
 28, 31 and 32 are three builds of the change on run 27, run 29 the sign-off
 run of run 28 (routing failed on three corner spacings), run 30
 ``signoff run --release`` of coronet_ce on run 27, and run 33 the recorded
-sign-off run of run 32, the change as it stands (SIGNOFF PASS). The DRC column of the
+sign-off run of run 32, the change as it stands (SIGNOFF PASS), and run 34
+``signoff run --release`` of coronet_ce_eco1 on it (SIGNOFF PASS). The DRC column of the
 builds of the change gives the markers with a routed net in the router's
 scratch route and rule check.
 

@@ -405,6 +405,13 @@ the 351 windows each). Table 9 compares the two sign-off runs.
    equiv, rtl, gatesim                  pass                    pass (patched synthesis and RTL)
    ==================================== ======================= ================================
 
+Run 34 is ``signoff run signoff/coronet_ce_eco1.toml --release`` on run 32
+at commit 6624b21, which holds run 33's figures in runs/signoff.csv. It
+ended **SIGNOFF PASS** with 30 checks passed, the record check among them (17
+of 17 figures within 2% of run 33's), in 34 min 4 s at 10 threads. Its rtl
+check, like release 1.3's, rests one of 34,133 compare points
+(u_desc.desc_data[253]) on random runs.
+
 The project's checks of the change read its final database and the patched
 copy (R27): track share M6 7.85% and M7 18.52%, SLVT 5.53% of 66,098 cells,
 16 chains flushed in 969 cycles against run 27's chain report, revision 0x02
@@ -467,7 +474,7 @@ at TT and 73.3 mW (49 min 37 s at 6 threads).
 
 - Release 1.3's base does not rebuild exactly (section 4), so make stops
   before the change and the change is a trial on run 27, not a change of
-  release 1.3's masks. A base that rebuilds exactly, and a release built on
+  release 1.3's masks, although it signs off there (runs 33 and 34). A base that rebuilds exactly, and a release built on
   it, need a decision. No base script was edited.
 - M1 cannot be held by the frozen check, since every reconnected pin takes a
   new V1 via. The change keeps V6 and M7 only.
@@ -475,8 +482,8 @@ at TT and 73.3 mW (49 min 37 s at 6 threads).
   shapes. The router's rule check after each splice covers it, at the cost of
   releasing the neighbours that it names (three in run 32).
 - The unused tie cell of each revision bit has an open pin that the base's
-  route may cover, and the change must then release the covering net (net1654
-  in every build on run 27).
+  route may cover, and the change must then release the covering net
+  (_018219_ in the trial on run 22's database; on run 27 the pin was free).
 - FF hold stays +3.8 ps, release 1.3's open item, whose fix needs a new base.
 - The one-corner endpoint reading differs from sign-off at ports (section
   5.1); the cause is likely the port drivers and was not verified.

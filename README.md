@@ -57,10 +57,12 @@ added, moved or resized, 11 masks (M1 to M6, V1 to V5) against run 27.
 Its recorded sign-off run 33 ends **SIGNOFF PASS** for `coronet_ce_eco1`
 with 29 checks passed, the frozen check holding base layers, placement,
 clock tree, pins, pin order, outline, V6 and M7 against run 27, and every
-project check of `make eco1-signoff` passes. It is a metal-only change of run
+project check of `make eco1-signoff` passes. `signoff run --release` on it
+(run 34, commit `6624b21`) also ends SIGNOFF PASS with 30 checks, the record
+check among them. It is a metal-only change of run
 27's base, not of release 1.3's masks, so it is not named a release. The
 figures of this page and of the integration notes' port-arc, IR-drop and
-clock-arrival tables are from commit `3cf8a95` (runs 27 to 33) where they
+clock-arrival tables are from commit `3cf8a95` (runs 27 to 34) where they
 concern the change, and from runs 22 to 24 where they concern release 1.3.
 
 ## Targets and measured results
@@ -108,7 +110,7 @@ targets on the rebuilt base (runs 27 to 33, `runs/release_1_4.rst`):
 |---|---|---|---|
 | Rebuilt base equals release 1.3 | instance and outline checksums of `runs/base_checksum.txt` | outline equal; instances differ (526,527 against 526,497), from the clock-tree stage's mirroring in run 27 | open |
 | Function of the change | ID 0x43450002, DEFAULT_RANGE 12 after reset, range 12 in every generation word | `make eco1-test` passes on the patched copy and fails on release 1.3's RTL with the 10 expected lines | met |
-| Sign-off of the change | SIGNOFF PASS with the base's limits | run 33: SIGNOFF PASS, 29 checks; drc also under seeds 2 and 3; every project check of `eco1-signoff` passes | met on run 27's base |
+| Sign-off of the change | SIGNOFF PASS with the base's limits | run 33: SIGNOFF PASS, 29 checks; drc also under seeds 2 and 3; every project check of `eco1-signoff` passes; run 34 (`--release`): SIGNOFF PASS, 30 checks | met on run 27's base |
 | Cells | none added, removed, moved or resized | 0, 0, 0, 0 (frozen check, instance checksum equal to run 27's) | met |
 | Nets rerouted | recorded | 14 (11 changed, 3 released neighbours); no clock net | recorded |
 | Masks | as few as the route allows | 11 (M1 to M6, V1 to V5); V6, M7 and every base layer equal to run 27's | recorded |
@@ -205,15 +207,18 @@ redone only when the content of its inputs changes.
   1.4 is not released. No base script was edited; a base that rebuilds
   exactly is left for a decision (`runs/release_1_4.rst`, section 4).
 - The change cannot hold M1 in its frozen layers: every reconnected pin takes
-  a new V1 via whose enclosure is on M1. Its route reaches M6, so only V6 and
-  M7 are held, and 11 masks change. The unused tie cell of each revision bit
-  has no net, so release 1.3's route ran other nets over its pin, and the
-  change's route had to release such neighbours (net1654 in run 28, two nets
-  in the trial on run 22's database).
+  a new V1 via whose enclosure is on M1. It is routed on M2 to M6, so V6 and
+  M7 are held, and 11 masks change. The scratch route sees held nets as
+  special shapes and checks no corner spacing against them, so the router's
+  rule check runs after each splice and releases the held nets that it names
+  (run 29 failed routing before that check existed). The unused tie cell of
+  each revision bit has no net, so release 1.3's route could run other nets
+  over its pin, and the change then has to release them (`_018219_` in the
+  trial on run 22's database; on run 27 the pin was free).
 - The endpoint comparison reads one corner to a session with the SDC's port
   delays but without sign-off's port drivers and modes. Its worst FF hold
   entries start at ports (the scan input of scrub_interval[1], 0.55 ps in
-  the base and 0.52 ps in the change), while at the tag SRAM's wd_in[12] it
+  the base and 0.53 ps in the change), while at the tag SRAM's wd_in[12] it
   reads +3.80 ps as sign-off does. The port drivers are the likely cause of
   the difference, not verified.
 - The cone comparison by function rests on 8,192 random patterns, and 1,581
@@ -221,7 +226,8 @@ redone only when the content of its inputs changes.
   equivalence proof covers the whole netlist.
 - CI passed in 17.8 minutes on a clean clone of commit 14f439a with an empty
   home folder, beside the base rebuild's detailed route and an early sign-off
-  run.
+  run, and in 19.4 minutes at commit 6da3d1c at the lowest priority beside the
+  change's release run.
 
 The recorded sign-off runs read a build made in a clean clone of the
 repository, linked as build/.
