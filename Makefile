@@ -9,7 +9,7 @@ CONFIG       := signoff/$(DESIGN).toml
 BUILD        := build
 THREADS      ?= 8
 
-.PHONY: all model lint bench ci ci-function ci-flow ci-early signoff signoff-base power-sources power-sources-check check-tracks-final check-vt-final scan-flush-final layout-picture clean
+.PHONY: all model lint bench reset-values ci ci-function ci-flow ci-early signoff power-sources power-sources-check check-tracks-final check-vt-final scan-flush-final layout-picture clean
 
 all: place
 
@@ -22,12 +22,6 @@ include flow/flow.mk
 # Project checks of targets that sign-off does not measure
 # ------------------------------------------------------------------------------
 include scripts/checks.mk
-
-# ------------------------------------------------------------------------------
-# First metal-only change on the release 1.3 base
-# ------------------------------------------------------------------------------
-include eco/eco1.mk
-include flow/eco1.mk
 
 # ------------------------------------------------------------------------------
 # Protocol models (outside CI)
@@ -47,6 +41,24 @@ lint:
 bench:
 	signoff run $(CONFIG) --only lock,design,bench -j $(THREADS)
 
+# Identifier, DEFAULT_RANGE and the generation words written by the sweep,
+# after power-up and after a core reset
+RESET_VALUES_BUILD := $(BUILD)/reset_values
+RESET_VALUES_CELLS := $(addprefix tests/unit/,ICGx1_ASAP7_75t_R.sv TIEHIx1_ASAP7_75t_R.sv TIELOx1_ASAP7_75t_R.sv)
+
+reset-values:
+	@mkdir -p $(RESET_VALUES_BUILD)
+	iverilog -g2012 -o $(RESET_VALUES_BUILD)/bench.vvp -s reset_values_tb -I rtl $(RTL_FILES) tb/models/*.sv \
+	    $(RESET_VALUES_CELLS) tests/reset_values/reset_values_tb.sv > $(RESET_VALUES_BUILD)/build.log 2>&1 \
+	    || { cat $(RESET_VALUES_BUILD)/build.log; echo "FAIL: reset-values does not build"; exit 1; }
+	vvp -n $(RESET_VALUES_BUILD)/bench.vvp > $(RESET_VALUES_BUILD)/run.log 2>&1 \
+	    || { tail -20 $(RESET_VALUES_BUILD)/run.log; echo "FAIL: vvp ended with an error"; exit 1; }
+	@grep -E "^(FAIL|ERROR|TEST|sweep|ID|DEFAULT_RANGE|open)" $(RESET_VALUES_BUILD)/run.log
+	@! grep -q -E "^(FAIL|ERROR)" $(RESET_VALUES_BUILD)/run.log \
+	    && [ "$$(grep -E '^TEST (PASS|FAIL)' $(RESET_VALUES_BUILD)/run.log | tail -1)" = "TEST PASS" ] \
+	    || { echo "FAIL: reset-values (see $(RESET_VALUES_BUILD)/run.log)"; exit 1; }
+	@echo "PASS: reset-values"
+
 # ------------------------------------------------------------------------------
 # Continuous integration
 # ------------------------------------------------------------------------------
@@ -55,7 +67,7 @@ bench:
 # timing-driven pass. The place stage keeps that pass in every run.
 ci ci-flow ci-early: export UNTIMED_GLOBAL_PLACEMENT = 1
 
-ci: ci-function ci-flow ci-early ci-eco1
+ci: ci-function ci-flow ci-early reset-values
 	@echo "ci: 4 passed, 0 failed"
 
 ci-function:
@@ -81,15 +93,7 @@ ci-early: $(STAGE_DIR)/3_1_gplace.odb
 FINAL_CHECKS := check-floorplan check-crossings check-macro-access check-tracks-final check-vt-final fourstate scan-flush-final \
                 check-port-arcs check-revision
 
-# The base first and then the change, which starts from the base's final
-# database; the target fails if either fails
-signoff:
-	rc=0; \
-	$(MAKE) --no-print-directory signoff-base || rc=1; \
-	$(MAKE) --no-print-directory eco1-signoff || rc=1; \
-	exit $$rc
-
-signoff-base: final handoff
+signoff: final handoff
 	@mkdir -p $(BUILD)
 	$(MAKE) --no-print-directory power-sources power-sources-check
 	rc=0; \

@@ -44,10 +44,14 @@ set_timing_derate -late  1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late  1.05 -net_delay
 
-# The SRAM Liberty is a typical view only, so its arcs get twice the margin
+# The SRAM Liberty is a typical view only, so its arcs get twice the margin.
+# The margin of its setup and hold checks raises both, so the early factor of
+# the checks is above one, since the early check is the hold check.
 set sram_cells [get_lib_cells {*/fakeram_256x128 */fakeram_256x64 */fakeram7_256x32}]
 set_timing_derate -early 0.90 -cell_delay $sram_cells
 set_timing_derate -late  1.10 -cell_delay $sram_cells
+set_timing_derate -early 1.10 -cell_check $sram_cells
+set_timing_derate -late  1.10 -cell_check $sram_cells
 
 # ============================================================================
 # Mode

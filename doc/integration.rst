@@ -23,7 +23,7 @@ and the block carries spare cells for a later
 change in metal and via layers only: 54 groups of 16 cells (864 cells,
 92.1 um2) about 20 um apart over the logic bays, each group with its own tie
 cells and one scan flop on a chain. The identifier's low byte, the revision
-(0x01), is built from tie cells that such a change can reconnect (Coronet-CE
+(0x02), is built from tie cells that such a change can reconnect (Coronet-CE
 specification, sections 7 and 14).
 The chip floorplan must give each copy that outline. The block uses metal
 layers M1 to M7, including M6 and M7 for its power grid and for signals, and

@@ -504,12 +504,12 @@ word.
    ======= ================ ======= ======== ====================================================
    Address Name             Bits    Reset    Function
    ======= ================ ======= ======== ====================================================
-   0x00    ID               31:0    43450001 read-only block identifier, whose bits [7:0]
-                                             are the revision (0x01 in this release,
+   0x00    ID               31:0    43450002 read-only block identifier, whose bits [7:0]
+                                             are the revision (0x02 in this release,
                                              programmable in metal)
    0x01    LOOKUP_TIMEOUT   7:0     64       lookup time-out in units of 16 cycles (0 acts as 1)
    0x02    LOOKUP_RETRIES   3:0     3        resends before a lookup is given up
-   0x03    DEFAULT_RANGE    3:0     10       range exponent written by the sweep
+   0x03    DEFAULT_RANGE    3:0     12       range exponent written by the sweep
    0x04    SCRUB_INTERVAL   15:0    512      cycles between scrub visits (below 16 acts as 16)
    0x05    ISN_SEED         31:0    0        initial sequence number; a write reloads the counter
    0x06    STATUS           31:0    -        read-only: [5:0] pending entries in use,
@@ -518,4 +518,4 @@ word.
 
 Unused bits read as zero. Because the registers return to their reset values
 at a core reset, the sweep that follows always writes the reset value of
-DEFAULT_RANGE (10).
+DEFAULT_RANGE (12).

@@ -156,8 +156,6 @@ module ce_async_fifo #(
   assign next_valid = read_valid && (!head_last || messages_waiting > (ADDRESS + 1)'(1));
   assign next_first = head_last;
 
-  // A pop is taken in the first cycle of a reset as well, because the port
-  // register may still transfer in that cycle.
   assign advance = read_pop;
 
   generate

@@ -40,7 +40,7 @@ module ce_config
     if (rst) begin
       lookup_timeout_q <= 8'd64;
       lookup_retries_q <= 4'd3;
-      default_range_q <= 4'd10;
+      default_range_q <= 4'd12;
       scrub_interval_q <= 16'd512;
       isn_seed_q <= 32'd0;
       isn_load_q <= 1'b0;

@@ -7,6 +7,7 @@ module ce_cp_bridge (
   input  logic        core_rst,
   input  logic        clk_cp,
   input  logic        cp_rst,
+  input  logic        cp_port_rst,
 
   input  logic        cpin_valid,
   input  logic [31:0] cpin_data,
@@ -61,6 +62,7 @@ module ce_cp_bridge (
   logic        cpin_valid_q;
   logic [31:0] cpin_data_q;
   logic        cpin_offered_q;
+  logic        cpin_write_rst_q;
   logic [2:0]  words_left_q;
   logic        cpin_accepted;
   logic        cpin_first;
@@ -68,10 +70,14 @@ module ce_cp_bridge (
   logic        cpin_last;
   logic [$clog2(CPIN_DEPTH):0] cpin_free;
 
+  // A word is written into the FIFO one cycle after its transfer, so the
+  // write side leaves the running state one cycle after the domain does.
+  // The word taken in the last cycle before the reset is then kept.
   always_ff @(posedge clk_cp) begin
-    cpin_valid_q   <= cpin_valid;
-    cpin_data_q    <= cpin_data;
-    cpin_offered_q <= cpin_ready;
+    cpin_valid_q     <= cpin_valid;
+    cpin_data_q      <= cpin_data;
+    cpin_offered_q   <= cpin_ready;
+    cpin_write_rst_q <= cp_rst;
   end
 
   // Message length from the opcode of a first word
@@ -83,12 +89,12 @@ module ce_cp_bridge (
     endcase
   end
 
-  assign cpin_accepted = cpin_valid_q && cpin_offered_q && !cp_rst;
+  assign cpin_accepted = cpin_valid_q && cpin_offered_q && !cpin_write_rst_q;
   assign cpin_first    = words_left_q == 3'd0;
   assign cpin_last     = cpin_first ? (cpin_length == 3'd1) : (words_left_q == 3'd1);
 
   always_ff @(posedge clk_cp) begin
-    if (cp_rst) begin
+    if (cpin_write_rst_q) begin
       words_left_q <= 3'd0;
     end else if (cpin_accepted) begin
       words_left_q <= cpin_first ? cpin_length - 3'd1 : words_left_q - 3'd1;
@@ -98,7 +104,7 @@ module ce_cp_bridge (
   // Ready counts three words ahead: the one in the port register, the one
   // that may transfer while this ready is computed and the one it allows.
   always_ff @(posedge clk_cp) begin
-    if (cp_rst) begin
+    if (cp_port_rst) begin
       cpin_ready <= 1'b0;
     end else begin
       cpin_ready <= !core_in_reset_cp && cpin_free >= ($clog2(CPIN_DEPTH) + 1)'(3);
@@ -129,7 +135,7 @@ module ce_cp_bridge (
     .LATE_RELEASE (1'b1)
   ) u_cpin_fifo (
     .write_clk            (clk_cp),
-    .write_rst            (cp_rst),
+    .write_rst            (cpin_write_rst_q),
     .write_other_in_reset (core_in_reset_cp),
     .push                 (cpin_accepted),
     .push_word            (cpin_data_q),
@@ -190,22 +196,26 @@ module ce_cp_bridge (
   assign cpout_load = !cpout_valid || cpout_ready;
 
   always_ff @(posedge clk_cp) begin
+    if (cp_port_rst) begin
+      cpout_valid <= 1'b0;
+    end else if (cpout_load) begin
+      if (event_pending_q) begin
+        cpout_valid <= 1'b1;
+      end else if (cpout_pop) begin
+        cpout_valid <= cpout_next_valid;
+      end else begin
+        cpout_valid <= cpout_head_valid;
+      end
+    end
+  end
+
+  always_ff @(posedge clk_cp) begin
     if (cp_rst) begin
-      cpout_valid      <= 1'b0;
       cpout_is_event_q <= 1'b0;
       event_pending_q  <= 1'b1;
     end else if (cpout_load) begin
-      if (event_pending_q) begin
-        cpout_valid      <= 1'b1;
-        cpout_is_event_q <= 1'b1;
-        event_pending_q  <= 1'b0;
-      end else if (cpout_pop) begin
-        cpout_valid      <= cpout_next_valid;
-        cpout_is_event_q <= 1'b0;
-      end else begin
-        cpout_valid      <= cpout_head_valid;
-        cpout_is_event_q <= 1'b0;
-      end
+      cpout_is_event_q <= event_pending_q;
+      event_pending_q  <= 1'b0;
     end
   end
 
@@ -232,6 +242,19 @@ module ce_cp_bridge (
         else $error("cpout message word pushed while the crossing FIFO is full");
       assert (!(core_word_pop && core_sweep_busy))
         else $error("cpin word popped during the sweep");
+    end
+  end
+
+  always @(posedge clk_cp) begin
+    if (cp_rst) begin
+      assert (!(cpin_valid && cpin_ready))
+        else $error("cpin word taken in reset");
+      assert (!(cpout_valid && cpout_ready))
+        else $error("cpout word sent in reset");
+    end
+    if (cpin_valid_q && cpin_offered_q) begin
+      assert (cpin_accepted)
+        else $error("cpin word taken on the wire and not written");
     end
   end
 

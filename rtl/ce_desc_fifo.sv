@@ -7,6 +7,7 @@ module ce_desc_fifo #(
 ) (
   input  logic         clk,
   input  logic         rst,
+  input  logic         port_rst,
   input  logic         scan_en,
   input  logic         push,
   input  logic [255:0] push_data,
@@ -98,7 +99,7 @@ module ce_desc_fifo #(
   // --------------------------------------------------------------------------
 
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (port_rst) begin
       desc_valid <= 1'b0;
     end else if (head_open) begin
       desc_valid <= !storage_empty || push;
@@ -119,6 +120,10 @@ module ce_desc_fifo #(
     if (!rst) begin
       assert (!(storage_write && !head_from_storage && storage_count_q == COUNT'(STORAGE)))
         else $error("descriptor FIFO overflow");
+    end
+    if (rst) begin
+      assert (!popped)
+        else $error("descriptor taken in reset");
     end
   end
 

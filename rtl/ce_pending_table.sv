@@ -438,6 +438,8 @@ module ce_pending_table #(
   assign stale_write = stale_insert ? stale_slot : '0;
   assign taken = replay_take ? head_entry_q : '0;
 
+  // A follower of a lookup given up goes to no_route ahead of a wake in the
+  // same cycle, so every entry of one lookup ends the same way.
   always_ff @(posedge clk) begin
     for (int entry = 0; entry < DEPTH; entry++) begin
       if (rst) begin
@@ -450,11 +452,13 @@ module ce_pending_table #(
           end else begin
             state_q[entry] <= STATE_WAIT;
           end
+        end else if (waiting[entry] && !leader_q[entry] && leader_expired[entry]) begin
+          state_q[entry] <= STATE_NOROUTE;
         end else if (stale_write[entry] || wake[entry]) begin
           state_q[entry] <= STATE_READY;
         end else if (taken[entry]) begin
           state_q[entry] <= STATE_FREE;
-        end else if (expire[entry] || (waiting[entry] && !leader_q[entry] && leader_expired[entry])) begin
+        end else if (expire[entry]) begin
           state_q[entry] <= STATE_NOROUTE;
         end
         if (expire[entry]) begin

@@ -69,7 +69,7 @@ package ce_pkg;
 
   // The identifier's low byte is the revision, built from tie cells that a
   // metal-only change can reconnect (ce_revision)
-  localparam logic [31:0] BLOCK_IDENTIFIER   = 32'h4345_0001;
+  localparam logic [31:0] BLOCK_IDENTIFIER   = 32'h4345_0002;
   localparam logic [7:0]  BLOCK_REVISION     = BLOCK_IDENTIFIER[7:0];
 
   // --------------------------------------------------------------------------

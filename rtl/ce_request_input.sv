@@ -8,6 +8,7 @@
 module ce_request_input (
   input  logic        clk,
   input  logic        rst,
+  input  logic        port_rst,
   input  logic        accept_enable,
 
   // Request port
@@ -52,7 +53,6 @@ module ce_request_input (
       entry_valid_q <= 2'b00;
       write_pointer_q <= 1'b0;
       read_pointer_q <= 1'b0;
-      req_ready_q <= 1'b0;
     end else begin
       for (int entry = 0; entry < 2; entry++) begin
         if (push && write_pointer_q == 1'(entry)) begin
@@ -67,6 +67,13 @@ module ce_request_input (
       if (pop) begin
         read_pointer_q <= !read_pointer_q;
       end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (port_rst) begin
+      req_ready_q <= 1'b0;
+    end else begin
       req_ready_q <= accept_enable && count_next <= 2'd1;
     end
   end
@@ -85,6 +92,10 @@ module ce_request_input (
         else $error("request input: push into a full entry");
       assert (!(pop && !head_valid))
         else $error("request input: pop of an empty queue");
+    end
+    if (rst) begin
+      assert (!push)
+        else $error("request input: request taken in reset");
     end
   end
 

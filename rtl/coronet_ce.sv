@@ -49,18 +49,22 @@ module coronet_ce
   // --------------------------------------------------------------------------
 
   logic core_rst;
+  logic core_port_rst;
   logic cp_rst;
+  logic cp_port_rst;
 
   ce_reset_sync u_core_reset (
     .clk         (clk_core),
     .rst_n_async (rst_core_n),
-    .rst         (core_rst)
+    .rst         (core_rst),
+    .port_rst    (core_port_rst)
   );
 
   ce_reset_sync u_cp_reset (
     .clk         (clk_cp),
     .rst_n_async (rst_cp_n),
-    .rst         (cp_rst)
+    .rst         (cp_rst),
+    .port_rst    (cp_port_rst)
   );
 
   // --------------------------------------------------------------------------
@@ -84,6 +88,7 @@ module coronet_ce
     .core_rst          (core_rst),
     .clk_cp            (clk_cp),
     .cp_rst            (cp_rst),
+    .cp_port_rst       (cp_port_rst),
     .cpin_valid        (cpin_valid),
     .cpin_data         (cpin_data),
     .cpin_ready        (cpin_ready),
@@ -114,6 +119,7 @@ module coronet_ce
   ce_request_input u_request (
     .clk           (clk_core),
     .rst           (core_rst),
+    .port_rst      (core_port_rst),
     .accept_enable (!sweep_busy),
     .req_valid     (req_valid),
     .req_data      (req_data),
@@ -623,6 +629,7 @@ module coronet_ce
   ) u_desc (
     .clk        (clk_core),
     .rst        (core_rst),
+    .port_rst   (core_port_rst),
     .scan_en    (scan_en),
     .push       (desc_push),
     .push_data  (desc_push_data),

@@ -74,7 +74,7 @@ checks-bad: $(VT_DATABASE) $(SCAN_DATABASE) $(CHAIN_REPORT)
 	openroad -python -exit scripts/base_checksum.py $(CHECK_STAGE)/6_final.odb $(CASES)/base_checksum.txt
 	openroad -python -exit tests/cases/base_checksum_moved_cell.py $(CHECK_STAGE)/6_final.odb $(CASES)/moved_cell.odb
 	$(call expect_failure,base_checksum,openroad -python -exit scripts/base_checksum.py $(CASES)/moved_cell.odb --check $(CASES)/base_checksum.txt --result $(CASES)/base_checksum_check.txt,^instances +differs)
-	$(call expect_failure,check_revision_expected,openroad -python -exit scripts/check_revision.py $(CHECK_STAGE)/6_final.odb 0x02,^FAIL: revision 0x01 from .* 0x02 expected)
+	$(call expect_failure,check_revision_expected,openroad -python -exit scripts/check_revision.py $(CHECK_STAGE)/6_final.odb 0x01,^FAIL: revision 0x02 from .* 0x01 expected)
 	openroad -python -exit tests/cases/revision_tie_moved.py $(CHECK_STAGE)/6_final.odb $(CASES)/revision_flipped.odb $(CASES)/revision_crossed.odb
 	$(call expect_failure,check_revision_flipped,openroad -python -exit scripts/check_revision.py $(CASES)/revision_flipped.odb rtl/ce_config.sv,^FAIL: revision 0x03 from .* 0x01 expected)
 	$(call expect_failure,check_revision_crossed,openroad -python -exit scripts/check_revision.py $(CASES)/revision_crossed.odb rtl/ce_config.sv,^  revision bit 2: .* driven by u_config.u_revision.g_bit\[3\].u_hi)

@@ -14,7 +14,7 @@ package ce_ref_model_pkg;
   localparam int PENDING_DEPTH = 16;
   localparam int VERSION_SPAN  = 32768;
   localparam int SWEEP_CYCLES  = 256;
-  localparam int RESET_RANGE   = 10;
+  localparam int RESET_RANGE   = 12;
   localparam int CLOSE_WINDOW  = 5;
   localparam real NEVER        = 1.0e18;
   localparam real CROSSING_NS  = 200.0;
@@ -53,7 +53,7 @@ package ce_ref_model_pkg;
   localparam bit [7:0]  REG_SCRUB_INTERVAL = 8'h04;
   localparam bit [7:0]  REG_ISN_SEED       = 8'h05;
   localparam bit [7:0]  REG_STATUS         = 8'h06;
-  localparam bit [31:0] BLOCK_ID           = 32'h4345_0001;
+  localparam bit [31:0] BLOCK_ID           = 32'h4345_0002;
 
   // --------------------------------------------------------------------------
   // Types

@@ -273,7 +273,7 @@ module fourstate_tb;
     if (index >= 0) begin
       while (cpout_words.size() < index + 2)
         @(posedge clk_cp);
-      if (cpout_words[index + 1] !== 32'h4345_0001)
+      if (cpout_words[index + 1] !== 32'h4345_0002)
         fail($sformatf("ID register reads %h", cpout_words[index + 1]));
     end
 
