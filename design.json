@@ -69,12 +69,12 @@
     "plusargs": [
       "+test=latency",
       "+test=workload",
-      "+test=misses",
+      "+test=misses,give_up_race",
       "+test=races",
       "+test=wrap",
       "+test=backpressure",
-      "+test=core_reset",
-      "+test=cp_reset",
+      "+test=core_reset,core_reset_entry",
+      "+test=cp_reset,cp_reset_entry",
       "+test=both_resets,reset_crossings",
       "+test=config",
       "+test=ids",

@@ -154,6 +154,15 @@ module coronet_ce_tb;
   bit     cp_window_reported = 0;
   int     ready_after_release = 0;
 
+  // Reset entry: a pin that falls clear of the clock edges is timed by edge
+  real    t_core_edge = 0.0;
+  real    t_cp_edge = 0.0;
+  bit     core_entry_timed = 0;
+  bit     cp_entry_timed = 0;
+  int     core_entry_requests = 0;
+  int     core_entry_descriptors = 0;
+  int     cp_entry_cpout_words = 0;
+
   // Descriptor monitor
   bit         desc_holding = 0;
   longint     desc_first_edge = 0;
@@ -247,11 +256,21 @@ module coronet_ce_tb;
       end
       desc_valid_before = (desc_valid === 1'b1);
 
-      // Ports quiet while the core is in reset
-      if (core_reset_low && core_edge >= core_assert_edge + 6 && !core_window_reported
+      // Ports quiet while the core is in reset. A pin that falls between edges
+      // n-1 and n, clear of both, closes them from edge n+3 on.
+      if (core_reset_low && core_edge >= core_assert_edge + (core_entry_timed ? 4 : 6) && !core_window_reported
           && (req_ready !== 1'b0 || desc_valid !== 1'b0)) begin
-        model.error($sformatf("req_ready %b desc_valid %b while the core is in reset", req_ready, desc_valid));
+        model.error($sformatf("req_ready %b desc_valid %b at edge %0d while the core is in reset (pin low before edge %0d)",
+                              req_ready, desc_valid, core_edge, core_assert_edge + 1));
         core_window_reported = 1;
+      end
+
+      // Transfers at edge n+2, the last one before the core is in reset
+      if (core_reset_low && core_entry_timed && core_edge == core_assert_edge + 3) begin
+        if (req_valid && req_ready === 1'b1)
+          core_entry_requests++;
+        if (desc_valid === 1'b1 && desc_ready)
+          core_entry_descriptors++;
       end
 
       // Sweep after release
@@ -268,6 +287,7 @@ module coronet_ce_tb;
         end
       end
     end
+    t_core_edge = t_now;
   end
 
   // ==========================================================================
@@ -314,10 +334,31 @@ module coronet_ce_tb;
   bit          cpout_waiting = 0;
   bit [31:0]   cpout_held = '0;
   int          cpout_wait_resets = 0;
+  longint      cpin_word_edges[$];
+  bit          fm_answer_update = 0;
 
-  assign cpin_valid  = fm_valid & rst_cp_n;
+  // The fabric manager's own stream interface is reset at the pin, behind a
+  // two-stage synchronizer of its own, or once it sees cpin_ready low
+  localparam int FM_RESET_PIN   = 0;
+  localparam int FM_RESET_SYNC  = 1;
+  localparam int FM_RESET_READY = 2;
+
+  int         fm_reset_mode = FM_RESET_PIN;
+  logic [1:0] fm_reset_stages = 2'b00;
+  logic       fm_open_to_ready = 0;
+  logic       fm_rst_n;
+
+  always @(posedge clk_cp) begin
+    fm_reset_stages  <= {fm_reset_stages[0], rst_cp_n};
+    fm_open_to_ready <= rst_cp_n || (fm_open_to_ready && cpin_ready === 1'b1);
+  end
+
+  assign fm_rst_n = (fm_reset_mode == FM_RESET_SYNC)  ? fm_reset_stages[1] :
+                    (fm_reset_mode == FM_RESET_READY) ? fm_open_to_ready : rst_cp_n;
+
+  assign cpin_valid  = fm_valid & fm_rst_n;
   assign cpin_data   = fm_data;
-  assign cpout_ready = fm_ready & rst_cp_n;
+  assign cpout_ready = fm_ready & fm_rst_n;
 
   function automatic route_t random_route(int valid_paths);
     route_t route;
@@ -421,12 +462,16 @@ module coronet_ce_tb;
     t_now = $realtime;
 
     if (checks_on) begin
-      // Ports quiet while the control plane or the core is in reset
-      if (cp_reset_low && cp_edge >= cp_assert_edge + 6 && !cp_window_reported
+      // Ports quiet while the control plane or the core is in reset. A pin that
+      // falls between edges m-1 and m, clear of both, closes them from edge m+3 on.
+      if (cp_reset_low && cp_edge >= cp_assert_edge + (cp_entry_timed ? 4 : 6) && !cp_window_reported
           && (cpin_ready !== 1'b0 || cpout_valid !== 1'b0)) begin
-        model.error($sformatf("cpin_ready %b cpout_valid %b while the control plane is in reset", cpin_ready, cpout_valid));
+        model.error($sformatf("cpin_ready %b cpout_valid %b at cp edge %0d while the control plane is in reset (pin low before cp edge %0d)",
+                              cpin_ready, cpout_valid, cp_edge, cp_assert_edge + 1));
         cp_window_reported = 1;
       end
+      if (cp_reset_low && cp_entry_timed && cp_edge == cp_assert_edge + 3 && cpout_valid === 1'b1 && cpout_ready === 1'b1)
+        cp_entry_cpout_words++;
       if (core_reset_low && t_now >= t_core_assert_pin + 6.0 * core_period + 4.0 * CP_PERIOD
           && cpin_ready !== 1'b0 && !core_window_reported) begin
         model.error("cpin_ready high while the core is in reset");
@@ -442,7 +487,7 @@ module coronet_ce_tb;
       cpout_wait_resets = cp_reset_count;
 
       // Receiver
-      if (!rst_cp_n) begin
+      if (!fm_rst_n) begin
         fm_rx_index = 0;
       end else if (cpout_valid === 1'b1 && cpout_ready === 1'b1) begin
         word = cpout_data;
@@ -464,7 +509,7 @@ module coronet_ce_tb;
     end
 
     // Sender
-    if (!rst_cp_n) begin
+    if (!fm_rst_n) begin
       if (fm_active && fm_index > 0) begin
         fm_cut.push_back(fm_current);
         fm_active = 0;
@@ -476,6 +521,9 @@ module coronet_ce_tb;
           fm_current.t_first = t_now;
         fm_index++;
         cpin_words++;
+        cpin_word_edges.push_back(cp_edge);
+        if (cpin_word_edges.size() > 32)
+          void'(cpin_word_edges.pop_front());
         if (fm_index == fm_length) begin
           fm_current.t_last = t_now;
           model.cpin_accepted(fm_current);
@@ -487,7 +535,10 @@ module coronet_ce_tb;
       while (fm_answers.size() > 0 && fm_answers[0].due <= cp_edge) begin
         answer_t a;
         a = fm_answers.pop_front();
-        fm_queue.push_back(fill_message(a.dest, answer_route(a.dest)));
+        if (fm_answer_update)
+          fm_queue.push_back(update_message(a.dest, 9, answer_route(a.dest)));
+        else
+          fm_queue.push_back(fill_message(a.dest, answer_route(a.dest)));
       end
       if (!fm_active && fm_queue.size() > 0 && !fm_pause) begin
         fm_current = fm_queue.pop_front();
@@ -508,6 +559,7 @@ module coronet_ce_tb;
       fm_ready <= 0;
     else
       fm_ready <= ($urandom_range(99) < fm_ready_percent);
+    t_cp_edge = t_now;
   end
 
   // ==========================================================================
@@ -520,6 +572,7 @@ module coronet_ce_tb;
     core_window_reported = 0;
     core_assert_edge     = core_edge;
     t_core_assert_pin    = $realtime;
+    core_entry_timed     = $realtime - t_core_edge >= 0.1 && $realtime - t_core_edge <= core_period - 0.1;
     model.core_reset_asserted($realtime);
     #(length);
     rst_core_n        = 1;
@@ -535,6 +588,7 @@ module coronet_ce_tb;
     cp_window_reported = 0;
     cp_assert_edge     = cp_edge;
     t_cp_assert_pin    = $realtime;
+    cp_entry_timed     = $realtime - t_cp_edge >= 0.1 && $realtime - t_cp_edge <= CP_PERIOD - 0.1;
     cp_reset_count++;
     model.cp_reset_asserted($realtime);
     #(length);
@@ -2374,6 +2428,336 @@ module coronet_ce_tb;
   endtask
 
   // --------------------------------------------------------------------------
+  // Core reset entry under full-rate traffic
+  // --------------------------------------------------------------------------
+
+  // The pin falls at several points of a cycle, each clear of the edges. The
+  // monitor checks req_ready and desc_valid by edge and counts the transfers
+  // at edge n+2, which meet logic that is not yet in reset.
+  task automatic test_core_reset_entry();
+    install_hot(64);
+    traffic_hot_count     = 64;
+    traffic_update_period = 32;
+    desc_ready_percent    = 100;
+    core_entry_requests    = 0;
+    core_entry_descriptors = 0;
+    traffic_start();
+    for (int round = 0; round < 8; round++) begin
+      core_cycles($urandom_range(600, 300));
+      #(core_period * (0.3 + 0.05 * round));
+      core_reset_pulse(reset_ns);
+      if (!core_entry_timed)
+        model.error("bench: core reset pin fell too close to an edge");
+      traffic_forget_connections();
+      for (int i = 0; i < 64; i++)
+        fm_send(fill_message(hot(i), answer_route(hot(i))));
+      wait (core_wait_ready == 0);
+    end
+    traffic_stop();
+    close_all();
+    $display("core reset entry: 8 resets, transfers at edge n+2: %0d requests, %0d descriptors",
+             core_entry_requests, core_entry_descriptors);
+    if (core_entry_requests == 0 || core_entry_descriptors == 0)
+      model.error("bench: no request or no descriptor transferred in the last cycle before a core reset");
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Control-plane reset entry with the fabric manager still sending
+  // --------------------------------------------------------------------------
+
+  // Sends the messages back to back, and rst_cp_n falls mid-cycle after the
+  // given number of words. The words at edge m and after must be those that
+  // the interface mode allows. Every CFG_READ is answered once, in order, and
+  // the reads taken from edge m on are answered after EVENT cp_reset.
+  task automatic cp_entry_burst(int mode, int lead, message_t messages[$], string what);
+    int        accepted_before;
+    int        received_before;
+    int        words_before;
+    int        read_count;
+    int        answer_count;
+    int        event_count;
+    int        event_at;
+    int        answer_at;
+    int        waited;
+    longint    entry_edge;
+    bit        at_edge[3];
+    message_t  reads[$];
+    int        answers[$];
+
+    fm_idle();
+    cp_cycles(40);
+    fm_reset_mode   = mode;
+    accepted_before = fm_accepted.size();
+    received_before = cpout_received.size();
+    words_before    = cpin_words;
+    cpin_word_edges.delete();
+    foreach (messages[i])
+      fm_send(messages[i]);
+    while (cpin_words < words_before + lead) begin
+      @(posedge clk_cp);
+      #0.1;
+    end
+    #(CP_PERIOD / 2.0 - 0.1);
+    cp_reset_pulse(reset_ns);
+    entry_edge = cp_assert_edge + 1;
+
+    // Words taken while the pin was low
+    at_edge = '{0, 0, 0};
+    foreach (cpin_word_edges[i])
+      if (cpin_word_edges[i] >= entry_edge && cpin_word_edges[i] < entry_edge + 12) begin
+        if (cpin_word_edges[i] <= entry_edge + 2)
+          at_edge[cpin_word_edges[i] - entry_edge] = 1;
+        else
+          model.error($sformatf("%s: cpin word taken at cp edge m+%0d, with the control plane in reset", what,
+                                cpin_word_edges[i] - entry_edge));
+      end
+    if (!at_edge[0] || !at_edge[1] || at_edge[2] != (mode == FM_RESET_READY))
+      model.error($sformatf("bench: %s: words at edges m, m+1, m+2: %0d %0d %0d", what, at_edge[0], at_edge[1],
+                            at_edge[2]));
+
+    // Answers
+    fm_idle();
+    fm_reset_mode = FM_RESET_PIN;
+    for (int i = accepted_before; i < fm_accepted.size(); i++)
+      if (fm_accepted[i].kind == MSG_CFG_READ)
+        reads.push_back(fm_accepted[i]);
+    read_count = reads.size();
+    waited     = 0;
+    do begin
+      @(posedge clk_cp);
+      waited++;
+      answer_count = 0;
+      for (int i = received_before; i < cpout_received.size(); i++)
+        if (cpout_received[i].first[31:28] == CPOUT_CFG_DATA)
+          answer_count++;
+    end while (answer_count < read_count && waited < 600);
+    cp_cycles(20);
+
+    event_count = 0;
+    event_at    = -1;
+    for (int i = received_before; i < cpout_received.size(); i++) begin
+      if (cpout_received[i].first == EVENT_CP_RESET_WORD) begin
+        event_count++;
+        event_at = i;
+      end
+      if (cpout_received[i].first[31:28] == CPOUT_CFG_DATA)
+        answers.push_back(i);
+    end
+    if (event_count != 1)
+      model.error($sformatf("%s: %0d EVENT cp_reset", what, event_count));
+    if (answers.size() != read_count)
+      model.error($sformatf("%s: %0d CFG_DATA for %0d CFG_READs", what, answers.size(), read_count));
+    foreach (reads[i]) begin
+      if (i >= answers.size())
+        break;
+      answer_at = answers[i];
+      if (cpout_received[answer_at].first[7:0] != reads[i].address) begin
+        model.error($sformatf("%s: CFG_DATA %0d answers address %02h, CFG_READ %0d read %02h", what, i,
+                              cpout_received[answer_at].first[7:0], i, reads[i].address));
+        break;
+      end
+      if (reads[i].t_last > t_cp_assert_pin && answer_at < event_at)
+        model.error($sformatf("%s: CFG_READ of %02h taken after the pin fell was answered ahead of EVENT cp_reset",
+                              what, reads[i].address));
+    end
+  endtask
+
+  function automatic void add_reads(ref message_t messages[$], input int count);
+    for (int i = 0; i < count; i++)
+      messages.push_back(cfg_read_message(8'(messages.size() % 6)));
+  endfunction
+
+  task automatic test_cp_reset_entry();
+    message_t  messages[$];
+    bit [23:0] dest;
+    int        tag;
+    int        version;
+    int        lookups_before;
+    int        received_before;
+    int        data_at;
+    int        last_words;
+    int        resets_before;
+    string     mode_name;
+
+    fm_ready_low         = 0;
+    fm_ready_percent     = 100;
+    fm_gap_percent       = 0;
+    cp_entry_cpout_words = 0;
+    resets_before        = cp_reset_count;
+    settle();
+    for (int mode = FM_RESET_SYNC; mode <= FM_RESET_READY; mode++) begin
+      mode_name  = (mode == FM_RESET_SYNC) ? "fabric manager synchronized" : "fabric manager sending while ready";
+      last_words = (mode == FM_RESET_SYNC) ? 2 : 3;
+
+      // CFG_READs alone, the pin falling after two to eight words. From about
+      // six on, CFG_DATA words are on cpout at the reset as well.
+      for (int lead = 2; lead <= 8; lead++) begin
+        messages.delete();
+        add_reads(messages, 12);
+        cp_entry_burst(mode, lead, messages, $sformatf("%s, reset after word %0d", mode_name, lead));
+      end
+
+      // CFG_WRITE whose data word is the last transfer before the reset
+      messages.delete();
+      add_reads(messages, 4 + last_words - 2);
+      messages.push_back(cfg_write_message(REG_LOOKUP_RETRIES, 5 + mode));
+      add_reads(messages, 4);
+      cp_entry_burst(mode, 4, messages, $sformatf("%s, CFG_WRITE ending at the last transfer", mode_name));
+      received_before = cpout_received.size();
+      fm_send(cfg_read_message(REG_LOOKUP_RETRIES));
+      wait_received({CPOUT_CFG_DATA, 20'd0, REG_LOOKUP_RETRIES}, received_before);
+      data_at = find_received({CPOUT_CFG_DATA, 20'd0, REG_LOOKUP_RETRIES}, received_before);
+      if (data_at >= 0 && cpout_received[data_at].data != 5 + mode)
+        model.error($sformatf("%s: CFG_WRITE ending at the last transfer before the reset was lost (LOOKUP_RETRIES %0d)",
+                              mode_name, cpout_received[data_at].data));
+      fm_send(cfg_write_message(REG_LOOKUP_RETRIES, 3));
+
+      // UPDATE whose last word is the last transfer before the reset
+      dest = {8'h6E + 8'(mode), 16'h1234};
+      fm_send(fill_message(dest, random_route(4)));
+      settle();
+      open_and_wait(dest, 16'h0C00, tag);
+      version = model.results.exists(tag) ? model.results[tag].version : 0;
+      close_all();
+      messages.delete();
+      add_reads(messages, 4 + last_words - 5);
+      messages.push_back(update_message(dest, 11, random_route(3)));
+      add_reads(messages, 4);
+      cp_entry_burst(mode, 4, messages, $sformatf("%s, UPDATE ending at the last transfer", mode_name));
+      settle();
+      lookups_before = lookups_of(dest);
+      open_and_wait(dest, 16'h0C01, tag);
+      expect_version(tag, (version + 1) % VERSION_SPAN,
+                     $sformatf("%s: open after an UPDATE ending at the last transfer before the reset", mode_name));
+      if (lookups_of(dest) != lookups_before)
+        model.error($sformatf("%s: open after the UPDATE missed", mode_name));
+      close_all();
+    end
+    $display("control-plane reset entry: %0d resets, %0d with a cpout word sent at edge m+2", cp_reset_count - resets_before,
+             cp_entry_cpout_words);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // FILL or UPDATE racing the last lookup time-out
+  // --------------------------------------------------------------------------
+
+  // An owner and a joiner wait on one LOOKUP, and the fabric manager answers
+  // the given number of clk_cp cycles after it. The open starts at the given
+  // clk_core phase of 16, so the answer meets every point of the time-out's
+  // tick. Outcome: 0 both ok, 1 both no_route, 2 split.
+  task automatic give_up_race(bit [23:0] dest, int delay, int phase, output int outcome);
+    int owner;
+    int joiner;
+    int lookups_before;
+    int events;
+    int owner_status;
+    int joiner_status;
+
+    fm_delay = delay;
+    while (core_edge % 16 != phase)
+      @(posedge clk_core);
+    lookups_before = lookups_of(dest);
+    owner  = open_request(dest, 16'h0E00);
+    joiner = open_request(dest, 16'h0E01, 1);
+    wait_result(owner, 1000);
+    wait_result(joiner, 1000);
+    fm_idle();
+    cp_cycles(20);
+
+    owner_status  = status_of(owner);
+    joiner_status = status_of(joiner);
+    events        = model.given_up.exists(dest) ? model.given_up[dest] : 0;
+    if (lookups_of(dest) != lookups_before + 1)
+      model.error($sformatf("%06h: owner and joiner sent %0d LOOKUPs", dest, lookups_of(dest) - lookups_before));
+    if (owner_status == ST_OK && joiner_status == ST_OK) begin
+      outcome = 0;
+      if (events != 0)
+        model.error($sformatf("%06h: both opens ok, and %0d EVENT lookup_given_up", dest, events));
+    end else if (owner_status == ST_NO_ROUTE && joiner_status == ST_NO_ROUTE) begin
+      outcome = 1;
+      if (events != 1)
+        model.error($sformatf("%06h: both opens no_route, and %0d EVENT lookup_given_up", dest, events));
+    end else begin
+      outcome = 2;
+      model.error($sformatf("%06h answered %0d clk_cp cycles after its LOOKUP, phase %0d: owner %s at edge %0d, joiner %s at edge %0d, %0d EVENT lookup_given_up",
+                            dest, delay, phase, status_name(owner_status),
+                            model.results.exists(owner) ? model.results[owner].seen_edge : 0,
+                            status_name(joiner_status),
+                            model.results.exists(joiner) ? model.results[joiner].seen_edge : 0, events));
+    end
+    close_all();
+  endtask
+
+  task automatic test_give_up_race();
+    int        outcome;
+    int        counts[3];
+    int        races;
+    int        last_ok;
+    int        first_no_route;
+    int        low;
+    int        high;
+
+    fm_send(cfg_write_message(REG_LOOKUP_TIMEOUT, 3));
+    fm_send(cfg_write_message(REG_LOOKUP_RETRIES, 0));
+    fm_send(cfg_write_message(REG_SCRUB_INTERVAL, 16'hFFFF));
+    settle();
+    model.allow_give_up = 1;
+
+    // FILL answers: every delay at four phases, then every phase at the delays
+    // around the change of outcome, where the FILL can fall just after the time-out
+    counts         = '{0, 0, 0};
+    races          = 0;
+    last_ok        = -1;
+    first_no_route = 24;
+    for (int delay = 0; delay < 24; delay++)
+      for (int phase = 0; phase < 16; phase += 4) begin
+        give_up_race({8'hE0, 8'(delay), 8'(phase + 1)}, delay, phase, outcome);
+        counts[outcome]++;
+        races++;
+        if (outcome == 0 && delay > last_ok)
+          last_ok = delay;
+        if (outcome == 1 && delay < first_no_route)
+          first_no_route = delay;
+      end
+    low  = first_no_route > 0 ? first_no_route - 1 : 0;
+    high = last_ok + 1 < 24 ? last_ok + 1 : 23;
+    for (int delay = low; delay <= high; delay++)
+      for (int phase = 0; phase < 16; phase++)
+        if (phase % 4 != 0) begin
+          give_up_race({8'hE0, 8'(delay), 8'(phase + 1)}, delay, phase, outcome);
+          counts[outcome]++;
+          races++;
+        end
+    $display("FILL racing the last time-out: %0d races, %0d both ok, %0d both no_route, %0d split (every phase at delays %0d to %0d)",
+             races, counts[0], counts[1], counts[2], low, high);
+    if (counts[0] == 0 || counts[1] == 0)
+      model.error("bench: the FILLs did not fall on both sides of the time-out");
+
+    // UPDATE answers, which have the FILL's length, at the same delays and every phase
+    fm_answer_update = 1;
+    counts           = '{0, 0, 0};
+    races            = 0;
+    for (int delay = low; delay <= high; delay++)
+      for (int phase = 0; phase < 16; phase++) begin
+        give_up_race({8'hE1, 8'(delay), 8'(phase + 1)}, delay, phase, outcome);
+        counts[outcome]++;
+        races++;
+      end
+    $display("UPDATE racing the last time-out: %0d races, %0d both ok, %0d both no_route, %0d split", races, counts[0],
+             counts[1], counts[2]);
+    if (counts[0] == 0 || counts[1] == 0)
+      model.error("bench: the UPDATEs did not fall on both sides of the time-out");
+
+    fm_answer_update    = 0;
+    fm_delay            = 100;
+    model.allow_give_up = 0;
+    fm_send(cfg_write_message(REG_LOOKUP_TIMEOUT, 64));
+    fm_send(cfg_write_message(REG_LOOKUP_RETRIES, 3));
+    fm_send(cfg_write_message(REG_SCRUB_INTERVAL, 512));
+    settle();
+  endtask
+
+  // --------------------------------------------------------------------------
   // Configuration registers and malformed input
   // --------------------------------------------------------------------------
 
@@ -2917,6 +3301,30 @@ module coronet_ce_tb;
     end
   end
 
+  initial forever begin
+    @(test_start);
+    if (test_name == "core_reset_entry") begin
+      test_core_reset_entry();
+      test_finished = 1;
+    end
+  end
+
+  initial forever begin
+    @(test_start);
+    if (test_name == "cp_reset_entry") begin
+      test_cp_reset_entry();
+      test_finished = 1;
+    end
+  end
+
+  initial forever begin
+    @(test_start);
+    if (test_name == "give_up_race") begin
+      test_give_up_race();
+      test_finished = 1;
+    end
+  end
+
   initial begin
     #(WATCHDOG_NS);
     $display("ERROR watchdog expired in test %s at %0.1f ns", test_name, $realtime);
@@ -2977,7 +3385,8 @@ module coronet_ce_tb;
 
     foreach (test_names[i]) begin
       if (!(test_names[i] inside {"latency", "workload", "misses", "races", "wrap", "backpressure", "core_reset",
-                                  "cp_reset", "both_resets", "config", "ids", "paths", "reset_crossings"})) begin
+                                  "cp_reset", "both_resets", "config", "ids", "paths", "reset_crossings",
+                                  "core_reset_entry", "cp_reset_entry", "give_up_race"})) begin
         model.error($sformatf("unknown test %s", test_names[i]));
         break;
       end
