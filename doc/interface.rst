@@ -99,6 +99,7 @@ A request is an open or a close. Table 2 gives the fields of req_data.
    59:44    tenant   tenant of the connection
    43:24    tag      transport engine's tag, returned in the descriptor
    23:0     dest     destination (open); a close carries the ID in dest[8:0]
+                     and ignores dest[23:9]
    ======== ======== ===========================================================
 
 The route cache set of a destination is dest[7:0] xor dest[15:8] xor
@@ -149,7 +150,8 @@ slots are zero. Table 5 gives the rest of a close descriptor with status ok.
    220:197  dest       destination stored for the connection
    196:181  tenant     tenant stored for the connection
    180:178  count      number of kept paths of the connection, 1 to 4
-   177:154  egress     egress port of kept path *i* at bits 154+6i+5 to 154+6i
+   177:154  egress     egress port of kept path *i* at bits 154+6i+5 to 154+6i,
+                       unused slots zero
    153:0    -          zero
    ======== ========== =========================================================
 
@@ -233,7 +235,8 @@ The pending table has P entries (P = 16). A miss enters the table at S4. If no
 entry of the same destination is waiting for a lookup, the new entry sends a
 LOOKUP message and owns its time-out. Otherwise it joins the waiting
 destination, and no further LOOKUP is sent. A miss that finds no free entry ends
-with status busy.
+with status busy. When a miss at S4 and a stale open at S7 need the last free
+entry in one cycle, the miss takes it and the stale open ends busy.
 
 A FILL or UPDATE of a destination makes every waiting entry of that destination
 ready. Ready entries replay through the pipeline, one per cycle at most, and
@@ -241,12 +244,24 @@ leave the table when they issue. A replay that misses again enters the table
 again as a new miss.
 
 A lookup that gets no FILL or UPDATE of its destination within LOOKUP_TIMEOUT
-is sent again, up to LOOKUP_RETRIES times. When the last one also times out,
-every waiting entry of that destination ends with status no_route and one EVENT
-lookup_given_up is sent. The time-out is measured in steps of 16 cycles, so a
-resend comes between 16 x (LOOKUP_TIMEOUT - 1) and 16 x LOOKUP_TIMEOUT cycles
-after the previous send. Entries with status no_route leave through the
-pipeline as reject slots and need a descriptor credit like a replay.
+is sent again, up to LOOKUP_RETRIES times. The core passes every cpout word
+through a one-word output register into the cpout FIFO, and a lookup's time-out
+runs from the cycle in which its LOOKUP enters that register. This is one cycle
+before the word is written into the FIFO, or earlier while the FIFO is full, so
+a LOOKUP that waits in the FIFO behind a stalled cpout is timed. The time-out is
+measured in steps of 16 cycles, so a lookup times out between
+16 x (LOOKUP_TIMEOUT - 1) and 16 x LOOKUP_TIMEOUT cycles after its LOOKUP
+entered the register.
+
+When the last resend also times out, every waiting entry of that destination
+ends with status no_route and one EVENT lookup_given_up is sent. A FILL or
+UPDATE of the destination that is broadcast (section 7.2) in the cycle of that
+time-out makes the entries ready instead. One broadcast in any later cycle, the
+next one included, no longer does. Entries with status no_route leave through
+the pipeline as reject slots and need a descriptor credit like a replay. The
+entry that sent a lookup given up stays in use, also after its own reject slot
+has issued, until its EVENT lookup_given_up enters the cpout output register,
+and STATUS counts it.
 
 5.6 Connection IDs
 ------------------
@@ -319,8 +334,10 @@ EVENT carries one of the event codes of Table 10.
    ====== ================= =====================================================
    Code   Event             Argument
    ====== ================= =====================================================
-   0      core_reset        zero; first message after each core reset
-   1      cp_reset          zero; first message after each control-plane reset
+   0      core_reset        zero; first message that the core writes after each
+                            core reset (section 8)
+   1      cp_reset          zero; first message on cpout after each control-plane
+                            reset
    2      malformed         bits 23:0 of the malformed first word
    3      lookup_given_up   the destination
    4      bump_held         the group, in bits 7:0
@@ -377,9 +394,13 @@ writes them in a write slot three cycles later. In the cycle in which the write
 slot writes the macros, its group and, for FILL and UPDATE, its destination are
 broadcast to every open in S3 to S7 and to the pending table.
 
-* An open of the bumped group in S3 to S7 is stale. At S7 it returns its ID and
-  re-enters the pending table as ready, so it replays (busy if the table is
-  full). It gets no descriptor from the stale pass.
+* An open of the bumped group in S3 to S7 is stale, also when it would end
+  with no_id or no_path. A busy open and a no_route reject slot are not. At S7
+  a stale open returns its ID, if it took one, and re-enters the pending table
+  as ready, so it replays (busy if the table is full). It gets no descriptor
+  from the stale pass.
+* An open is replayed each time a bump of its group meets it in S3 to S7, and
+  the number of replays is not bounded.
 * An open that reads the tables after the write sees the new version and route.
 * Hence an open descriptor with status ok never carries a version that was
   stale when it was written, and an open racing an UPDATE of its group leaves
@@ -391,6 +412,7 @@ broadcast to every open in S3 to S7 and to the pending table.
 * An open that missed on the installed destination and is in S3 to S7 enters
   the pending table as ready and replays at once.
 * A waiting pending entry of the destination becomes ready.
+* An open whose S2 read follows the FILL's write uses the new route.
 * An open that hit an older entry of the same destination at the same version
   may leave with either route. The order is free.
 
@@ -419,9 +441,20 @@ reads the buffer's newest record of that ID. Closes are never held.
 8 Resets
 ========
 
-Each reset passes a two-stage synchronizer in its own domain and then resets
-that domain synchronously. "In reset" below means the synchronized reset.
-Table 11 gives the effect of each reset alone.
+Each reset pin passes a two-stage synchronizer in its own domain. A register
+behind the synchronizer is the domain's reset and resets the domain
+synchronously, and "in reset" below means that register. The port registers
+(req_ready and desc_valid on clk_core, cpin_ready and cpout_valid on clk_cp)
+are cleared from the synchronizer output, one cycle ahead of the domain, and
+reopen only after the domain has left reset.
+
+Edges of each clock are counted as in section 1. When a reset pin falls
+between edges n-1 and n of its clock, the domain is in reset from edge n+2 on,
+and the port outputs are low in the cycle that ends at edge n+3 and after. A
+fall too close to edge n for the first stage to take it counts as a fall
+between edges n and n+1. A transfer at edge n+2 or earlier meets logic that is
+not in reset, and no transfer happens while the domain is in reset. Table 11
+gives the effect of each reset alone.
 
 .. table:: Table 11. Reset effects
 
@@ -433,28 +466,33 @@ Table 11 gives the effect of each reset alone.
                 descriptor FIFO and configuration registers return to reset values. After
                 release a 256-cycle sweep clears the tag macro and writes every generation
                 entry with version 0 and the configured default range. req_ready stays low
-                until the sweep ends, and no cpin message is taken before it ends. Every cpin
-                message that the core had not finished at the reset is then read again from
-                its first word and applied, followed by the messages queued behind it. A
-                cpout message that the core had written whole is still sent, ahead of EVENT
-                core_reset. One that it had started to write is dropped, so no part of it is
-                sent. The first cpout message written by the core afterwards is EVENT
-                core_reset.
-   rst_cp_n     Every cpin message whose last word was accepted before the reset is applied. A
-                partly received message is dropped. The fabric manager's stream interface is
-                reset by the same reset, so both ends restart framing and the next word in
-                each direction is a first word. The first cpout message afterwards is EVENT
-                cp_reset. A cpout message that was partly transferred at the reset is sent
-                again whole after it, and then the messages queued behind it. Every pending
-                lookup that had been sent is marked unsent and sent again, so one LOOKUP of a
-                destination can appear twice.
+                until the sweep ends. cpin words can be accepted during the sweep, and no
+                message takes effect before it ends. Every cpin message that the core had not
+                finished at the reset is then read again from its first word and applied,
+                followed by the messages queued behind it. A cpout message that the core had
+                written whole is still sent, ahead of EVENT core_reset. One that it had
+                started to write is dropped, so no part of it is sent. An EVENT
+                lookup_given_up not yet written into the cpout FIFO is not sent, since its
+                opens have already been answered no_route. The first cpout message written
+                by the core afterwards is EVENT core_reset.
+   rst_cp_n     Every cpin word transferred before the control plane is in reset is written
+                into the crossing FIFO, so every cpin message whose last word was
+                transferred before the reset is applied. A partly received message is
+                dropped. The fabric manager's stream interface is reset by the same reset,
+                so both ends restart framing and the next word in each direction is a first
+                word. A fabric manager whose interface takes rst_cp_n through its own
+                synchronizer therefore loses no message that it has sent whole. The first
+                cpout message afterwards is EVENT cp_reset. A cpout message that was partly
+                transferred at the reset is sent again whole after it, and then the messages
+                queued behind it. Every pending lookup that had been sent is marked unsent
+                and sent again, so one LOOKUP of a destination can appear twice.
    ============ ==============================================================================
 
-req_ready and desc_valid are low while the core is in reset. cpin_ready and
-cpout_valid are low while the control plane is in reset, and cpin_ready is also
-low while the core is in reset. The crossing FIFOs' pointers are cleared only
-while both domains are in reset, so a reset of one domain alone loses no whole
-message.
+req_ready and desc_valid are low while the core is in reset, and cpin_ready and
+cpout_valid are low while the control plane is in reset. cpin_ready is also low
+while the core's reset, passed to clk_cp through a status synchronizer, is
+asserted. The crossing FIFOs' pointers are cleared only while both domains are
+in reset, so a reset of one domain alone loses no whole message.
 
 A cpin message is finished, and leaves the crossing FIFO, when it has taken
 effect. Table 12 gives the point for each message. A FILL, UPDATE or
@@ -482,14 +520,15 @@ A held UPDATE or INVALIDATE (section 6.3) is not finished until its write slot
 issues, so a core reset while it is held makes it read again after the sweep.
 
 Each reset must be held low for at least 40 ns (16 clk_cp cycles, 36 clk_core
-cycles). That covers its own synchronizer (3 cycles of its clock), the status
-synchronizer in the other domain (3 clk_cp cycles at most) and, when both
-resets are asserted, the pointer clear on both sides, with margin. When both are
-asserted they must overlap by at least 40 ns. A reset of one domain must not
-start within 20 ns after the other domain's reset ends, unless the two overlap
-by 40 ns, because each side clears its crossing pointers only while it sees the
-other side in reset. At power-up both resets must be asserted together with
-both clocks running.
+cycles). That covers its own synchronizer and reset register (4 cycles of its
+clock), the status synchronizer in the other domain (3 clk_cp cycles at most)
+and, when both resets are asserted, the pointer clear on both sides, with
+margin. When both are asserted they must overlap by at least 40 ns. A reset of
+one domain must not start within 20 ns after the other domain's reset ends,
+unless the two overlap by 40 ns, because each side clears its crossing pointers
+only while it sees the other side in reset. At power-up both resets must be
+asserted together with both clocks running. After a reset of both domains, and
+at power-up, EVENT cp_reset is sent first and EVENT core_reset next.
 
 9 Configuration registers
 =========================
@@ -497,7 +536,11 @@ both clocks running.
 Table 13 lists the registers. They are read and written with CFG_READ and
 CFG_WRITE and return to their reset values at a core reset. A write takes
 effect for operations that start after the update engine has taken its last
-word.
+word. A write of LOOKUP_TIMEOUT or LOOKUP_RETRIES also applies to lookups
+already waiting. A lookup that has already waited as long as the new
+LOOKUP_TIMEOUT times out at its next 16-cycle step, and one that has already
+been resent as often as the new LOOKUP_RETRIES allows is given up at its next
+time-out.
 
 .. table:: Table 13. Configuration registers
 
@@ -512,8 +555,9 @@ word.
    0x03    DEFAULT_RANGE    3:0     12       range exponent written by the sweep
    0x04    SCRUB_INTERVAL   15:0    512      cycles between scrub visits (below 16 acts as 16)
    0x05    ISN_SEED         31:0    0        initial sequence number; a write reloads the counter
-   0x06    STATUS           31:0    -        read-only: [5:0] pending entries in use,
-                                             [8] sweep done, [25:16] connection IDs committed
+   0x06    STATUS           31:0    -        read-only: [5:0] pending entries in use
+                                             (section 5.5), [8] sweep done, [25:16]
+                                             connection IDs committed
    ======= ================ ======= ======== ====================================================
 
 Unused bits read as zero. Because the registers return to their reset values

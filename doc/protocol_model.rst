@@ -249,9 +249,12 @@ they differ.
    === ============================================================================ ====================================================
    D1  A reject (busy at S4, no_id at S5, no_route replay) travels to S7 and        the descriptor FIFO has one write port
        writes its descriptor there.
-   D2  A no_id reject is final and skips the stale check.                           its descriptor carries no route
-   D3  When a stale open at S7 and a miss at S4 both need an entry in one cycle,    the older request goes first
-       S7 is served first.
+   D2  The model ends a no_id reject without the stale check. The RTL applies the   its descriptor carries no route (model), and the
+       stale check to every open that is not busy, so a no_id open of a bumped      interface specification, section 7.2, replays
+       group replays.                                                               every stale open (RTL)
+   D3  When a stale open at S7 and a miss at S4 both need the last free entry in    the older request goes first (model)
+       one cycle, the model serves S7 first. The RTL serves the miss, and the
+       stale open ends busy.
    D4  An entry freed by a replay issued in S1 is free from the next cycle.         the free search uses the table as it stood at the
                                                                                     start of the cycle
    D5  The lowest-numbered ready entry replays first.                               simple fixed priority
@@ -268,7 +271,8 @@ they differ.
        the update engine.                                                           never start (deadlock)
    D12 Resets of one domain happen while the other domain is out of reset.          resets of both clear the crossing FIFOs (4.2)
    D13 One reset notice covers every reset of its domain before it is written.      the notice reports a state, not a count, and
-       EVENT core_reset also answers an owed cp_reset notice.                       a core reset empties the pending table
+       In the model EVENT core_reset also answers an owed cp_reset notice. The      a core reset empties the pending table
+       RTL sends both, EVENT cp_reset first and EVENT core_reset next.
    D14 cpout messages written before a core reset are still sent, ahead of          they are whole and correct
        EVENT core_reset.
    D15 The fabric manager keeps at most one CFG_READ outstanding, accepts a         duplicates are legal (specification section 8)
