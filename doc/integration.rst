@@ -379,7 +379,8 @@ applies them.
    reset of the other domain next       not started within 20 ns after the first reset ends,
                                         unless the two overlap by 40 ns
    after rst_core_n is released         table sweep of 256 clk_core cycles (284 ns), with req_ready
-                                        low and no cpin message taken until it ends
+                                        low until it ends. cpin words can be accepted during the
+                                        sweep, and no message takes effect before it ends
    ==================================== =============================================================
 
 The fabric manager's stream interface for each copy must be reset by the same
@@ -495,3 +496,6 @@ outline, V6 and M7 with no change, and 14 nets rerouted. The chip needs
 nothing else from the change: the port arcs (Table 4) are those of release
 1.3, and the IR drop (Table 6) and clock arrivals (Table 7) are the change's
 own.
+
+Both values are in the block's sources, and the next release (1.5) is a new
+full layout built from them (Coronet-CE specification, section 15).

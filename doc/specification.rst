@@ -66,40 +66,47 @@ their periods.
 The modes are ``func`` and ``shift``. In ``shift`` scan_en is 1 and both clocks
 run at 100 MHz. In ``func`` scan_en is 0. Uncertainty is 35 ps for setup and
 8 ps for hold in both modes. Setup closes at SS (0.63 V, 100 C), and hold closes
-at SS and at FF. The derate is 5% on cells and nets and 10% on the SRAM macros,
-whose Liberty is a single typical view.
+at SS and at FF. The derate is 5% on cells and nets. The SRAM macros, whose
+Liberty is a single typical view, get 10% on their delays and on their setup
+and hold checks. Both checks are raised by 10% (set_timing_derate -cell_check
+with early and late factors of 1.10), because the early check is the hold
+check. The kit's macro Liberty gives a flat 50 ps of setup and of hold at every
+corner, so each macro check becomes 55 ps.
 
 3 Resets
 ========
 
 rst_core_n and rst_cp_n are asynchronous, active-low inputs. Each passes a
-two-stage synchronizer in its own domain and then resets every flop of that
-domain synchronously, because no ASAP7 scan flop has an asynchronous reset. The
-effect of each reset alone is given in the Coronet-CE interface specification,
-section 8.
+two-stage synchronizer in its own domain, and a register behind the
+synchronizer resets every flop of that domain synchronously, because no ASAP7
+scan flop has an asynchronous reset. The port registers (req_ready, desc_valid,
+cpin_ready and cpout_valid) are cleared from the synchronizer output, one cycle
+ahead of the domain, so every transfer on a port meets logic that is not in
+reset. The effect of each reset alone is given in the Coronet-CE interface
+specification, section 8.
 
 The minimum length follows from the longest chain that a reset must complete
-while it is asserted. The reset is first sampled by its own synchronizer, its
-status is then passed to the other domain through a status synchronizer, and
-when both resets are asserted the crossing FIFOs' pointers are cleared at the
-next edge on each side once each side sees both. Table 3 gives that chain at the
-worst phase of each clock.
+while it is asserted. The reset is first sampled by its own synchronizer and
+taken into its domain's reset register, its status is then passed to the other
+domain through a status synchronizer, and when both resets are asserted the
+crossing FIFOs' pointers are cleared at the next edge on each side once each
+side sees both. Table 3 gives that chain at the worst phase of each clock.
 
 .. table:: Table 3. Reset chain
 
-   ============================================ ============== =============
-   Step                                         rst_core_n     rst_cp_n
-   ============================================ ============== =============
-   own synchronizer, 3 cycles of own clock      3.3 ns         7.5 ns
-   status synchronizer, 3 cycles of the other   7.5 ns         3.3 ns
-   pointer clear, one clk_cp edge at most       2.5 ns         2.5 ns
-   total                                        13.3 ns        13.3 ns
-   ============================================ ============== =============
+   ================================================= ============== =============
+   Step                                              rst_core_n     rst_cp_n
+   ================================================= ============== =============
+   own synchronizer and reset register, 4 own cycles 4.4 ns         10.0 ns
+   status synchronizer, 3 cycles of the other        7.5 ns         3.3 ns
+   pointer clear, one clk_cp edge at most            2.5 ns         2.5 ns
+   total                                             14.4 ns        15.8 ns
+   ================================================= ============== =============
 
 Each reset must be held low for at least 40 ns (16 clk_cp cycles, 36 clk_core
-cycles), which is three times the chain. The margin absorbs the delay of the
-reset input's buffering and lets one figure serve both resets. When both are
-asserted they must overlap by the same 40 ns.
+cycles), about two and a half times the longer chain. The margin absorbs the
+delay of the reset input's buffering and lets one figure serve both resets.
+When both are asserted they must overlap by the same 40 ns.
 
 After rst_core_n is released, the update engine sweeps the 256 sets. It clears
 every tag word and writes every generation entry with version 0 and the
@@ -565,9 +572,10 @@ The sequence split is divided between two stages. S5 adds the kept weights and
 reads floor(2^16 / W) from a 124-entry table into a register. S6 holds one 5 x 16
 multiply and one shift per path and the remainder for the last kept path.
 
-The macros need about 50 ps of hold on every input (estimate). Their inputs are
-driven from registers placed beside them, so hold buffers are placed in the room
-left beside the pin edges.
+The macros need 55 ps of hold on every input, the Liberty's 50 ps with the
+10% margin of section 2 (estimate, since the view is typical-only). Their
+inputs are driven from registers placed beside them, so hold buffers are placed
+in the room left beside the pin edges.
 
 11 Port budgets
 ===============
@@ -662,7 +670,7 @@ and a TIELOx1 (u_lo), both kept, and the REVISION parameter selects the one
 that drives the bit. The layout places the two cells of a bit side by side in
 one row, so that a later change in metal and via layers alone can flip the bit
 by moving one connection, with no new base mask. Release 1.3 reads revision
-0x01, and release 1.4 will set it to 0x02 in this way.
+0x01, and release 1.4 sets it to 0x02 in this way (section 15).
 
 The timer takes the tie outputs as constants, and fed straight into the read
 mux they would leave five of its inputs as unconstrained endpoints. The
@@ -673,59 +681,28 @@ is valid after the first clk_core edge of the power-up reset.
 15 Metal-only change
 ====================
 
-A change made after release 1.3 in metal and via layers alone leaves the base
-layers, the placement, the clock tree and the pins as they are. It is made by
-a script on the routed database that make rebuilds from the release's own
-sources, and its RTL, bench, model and document changes are a patch in eco/
-that make applies to a copy under build/. The first such change, coronet_ce_eco1,
-sets the revision to 0x02 (identifier 0x43450002) and DEFAULT_RANGE's reset
-value to 12, so that the sweep after a core reset gives every generation-table
-group a range of 4,096 sequence numbers. The patch sets BLOCK_IDENTIFIER in
-ce_pkg.sv, which gives ce_revision its REVISION, and the reset value of
-default_range_q in ce_config.sv.
+A change in metal and via layers alone leaves the base layers, the placement,
+the clock tree and the pins of a release as they are. It reconnects spare cells
+(section 7) and revision tie cells (section 14) by a script on the release's
+routed database, and it is accepted on a sign-off configuration of its own,
+with the same limits and a frozen table that holds what it may not change.
 
-The change is made in these steps, each a make target in flow/eco1.mk.
+Release 1.4 is the first such change, coronet_ce_eco1, made on run 27, the
+rebuild of release 1.3's base. It sets the revision to 0x02 (identifier
+0x43450002) and DEFAULT_RANGE's reset value to 12, so that the sweep after a
+core reset gives every generation-table group a range of 4,096 sequence
+numbers. Revision bits 0 and 1 move to the other tie cell of their pairs, and a
+spare AND2 and a spare OR2 ahead of default_range bits 1 and 2 force the new
+reset values. The changed nets are routed on M2 to M6, so V6 and M7 keep the
+base's masks. Its sign-off run 33 and the release run 34 ended SIGNOFF PASS.
 
-1. The patched copy is synthesized with the project's own synthesis. Its
-   netlist is the change's files.synth and serves only the equivalence proof.
-2. scripts/changed_cones.py compares the fan-in cones of every register,
-   clock gate, macro input and output port of the two synthesized netlists by
-   the cell functions of the kit's Liberty, simulated on 8,192 patterns, since
-   a changed constant makes the mapper restructure most of the design. The
-   registers whose D cones differ are the change's list.
-3. The rebuilt base's final database is compared with the release record
-   (runs/base_checksum.txt). If its instances or its outline and pins differ,
-   the change is no longer metal-only on the released masks and make stops.
-4. flow/eco1.tcl reads the base's final database. A revision bit's D pin moves
-   from the net of one tie cell of its pair to the other's. A register whose
-   synchronous reset value changes gets the nearest free spare gate ahead of
-   D: an AND2 with a low-in-reset net of the synchronized core reset's buffer
-   tree for a new value of 0, an OR2 with a high-in-reset net for a new value of
-   1, each tree net taken at the pin nearest the gate. Registers are matched
-   by name without the type suffix of synthesis, since that suffix holds the
-   reset value. Any other kind of change stops the script. No cell is added,
-   removed, moved, resized or swapped.
-5. The changed nets lose their wires and get new guides from an incremental
-   global route on M2 to M6, so that V6 and M7 stay the base's masks.
-   flow/eco1_route.py reads the edited design from its DEF into a scratch
-   session, makes every other routed net special with its wires and vias as
-   special shapes, so that the router cannot move them, and routes the
-   changed nets on M2 to M6.
-6. flow/eco1_splice.py copies the routed nets into the edited database and
-   checks that their shapes equal the scratch route. The router's rule check
-   (flow/eco1_check.tcl) then runs around them with every net regular,
-   because the scratch route checks no corner spacing against special shapes.
-   A held net that a marker of either step names with a routed net, other
-   than a clock net, is released and routed in the next round, up to six
-   rounds. The final stage of the base then writes the change's database,
-   netlist, parasitics and GDS.
-
-The change is accepted on its own sign-off configuration,
-signoff/coronet_ce_eco1.toml, with the same limits as the base. Its frozen
-table starts from the rebuilt base and keeps the base layers, placement, clock
-tree, pins, pin order and outline, and its layers list names the routing
-layers that the change leaves alone (V6 and M7). A reconnected pin takes a new
-V1 via, whose M1 enclosure counts as a change of M1, so M1 cannot be held. Timing is
-compared with the base endpoint by endpoint at SS, TT and FF on each build's
-extracted parasitics (scripts/endpoint_slacks.tcl and endpoint_compare.py),
-with the transition at every register clock pin.
+Both values are in the sources (BLOCK_IDENTIFIER in ce_pkg.sv and the reset
+value of default_range_q in ce_config.sv). The next layout, release 1.5, is a
+new full layout run built from them. It also carries three function fixes (the
+port registers cleared ahead of the domain's reset, every cpin word
+transferred before a control-plane reset written into the crossing FIFO, and
+every entry of a lookup given up ending no_route) and the SRAM check margin of
+section 2. The change's patch and scripts (eco/, flow/eco1.tcl,
+flow/eco1_check.tcl, flow/eco1_route.py, flow/eco1_splice.py, flow/eco1.mk and
+signoff/coronet_ce_eco1.toml) stay in the tree outside the build and CI. They
+run at commit 20fe37f on the rebuilt release 1.3 base.
