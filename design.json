@@ -73,7 +73,7 @@
       "+test=races",
       "+test=wrap",
       "+test=backpressure",
-      "+test=core_reset,core_reset_entry",
+      "+test=core_reset,core_reset_entry,cfg_data_reset",
       "+test=cp_reset,cp_reset_entry",
       "+test=both_resets,reset_crossings",
       "+test=config",

@@ -316,6 +316,8 @@ module coronet_ce_tb;
   logic        fm_ready = 0;
   int          fm_ready_percent = 100;
   bit          fm_ready_low = 0;
+  int          fm_ready_period = 0;
+  longint      fm_ready_origin = 0;
   int          fm_delay = 100;
   answer_t     fm_answers[$];
   route_t      fm_route[int];
@@ -557,6 +559,8 @@ module coronet_ce_tb;
     // Receiver readiness
     if (fm_ready_low)
       fm_ready <= 0;
+    else if (fm_ready_period > 0)
+      fm_ready <= ((cp_edge - fm_ready_origin) % fm_ready_period == 0);
     else
       fm_ready <= ($urandom_range(99) < fm_ready_percent);
     t_cp_edge = t_now;
@@ -2462,6 +2466,202 @@ module coronet_ce_tb;
   endtask
 
   // --------------------------------------------------------------------------
+  // Core reset across the write of a CFG_DATA
+  // --------------------------------------------------------------------------
+
+  // A sweep ends once this many resets in a row find the CFG_DATA written whole
+  localparam int DATA_RESET_SETTLED = 4;
+
+  int data_reset_cases = 0;
+
+  // cpout words from the given one on, as on the wire
+  function automatic string cpout_words_text(int from);
+    string text;
+    text = "";
+    for (int i = from; i < cpout_log.size(); i++)
+      text = {text, $sformatf(" %08h", cpout_log[i])};
+    return text;
+  endfunction
+
+  // A CFG_READ of LOOKUP_RETRIES, written to 9 just before, goes in behind the
+  // given number of malformed words. With malformed words, cpout_ready is held
+  // low until all are in and is then high in every fourth clk_cp cycle, so the
+  // core writes each word into a full crossing FIFO and waits for room. The
+  // core reset starts the given number of clk_core cycles after the reference
+  // edge. A negative step gives no reset and returns the cycles to the
+  // CFG_DATA on cpout.
+  task automatic cfg_data_reset_case(int count, int step, output int span, output bit answered_first,
+                                     output int split);
+    bit [31:0] data_word;
+    bit [31:0] id_word;
+    bit [31:0] word;
+    bit [31:0] firsts[$];
+    bit [31:0] datas[$];
+    bit [31:0] expected;
+    bit [31:0] value;
+    int        received_before;
+    int        words_before;
+    int        core_events;
+    int        event_at;
+    int        index;
+    bit        framed;
+    bit        in_order;
+    real       t_origin;
+    string     where;
+
+    data_word      = {CPOUT_CFG_DATA, 20'd0, REG_LOOKUP_RETRIES};
+    id_word        = {CPOUT_CFG_DATA, 20'd0, REG_ID};
+    span           = 0;
+    answered_first = 0;
+    split          = 0;
+    data_reset_cases++;
+    where = step < 0 ? $sformatf("CFG_READ behind %0d malformed words", count)
+                     : $sformatf("core reset %0d cycles into a CFG_READ behind %0d malformed words", step, count);
+
+    // The ID answer shows that the CFG_WRITE ahead of it is finished
+    fm_idle();
+    fm_ready_low    = 0;
+    received_before = cpout_received.size();
+    fm_send(cfg_write_message(REG_LOOKUP_RETRIES, 9));
+    fm_send(cfg_read_message(REG_ID));
+    wait_received(id_word, received_before);
+
+    // Queue, and the reference edge
+    received_before = cpout_received.size();
+    words_before    = cpout_log.size();
+    fm_ready_low    = count > 0;
+    for (int i = 0; i < count; i++)
+      fm_send(raw_message({4'hE, 4'h5, 8'(data_reset_cases), 16'(i)}));
+    fm_send(cfg_read_message(REG_LOOKUP_RETRIES));
+    if (count == 0) begin
+      wait_next_cpin_word();
+      @(posedge clk_core);
+    end else begin
+      fm_idle();
+      core_cycles(60);
+      @(posedge clk_core);
+      fm_ready_origin = cp_edge;
+      fm_ready_period = 4;
+      fm_ready_low    = 0;
+    end
+    t_origin = $realtime;
+
+    if (step < 0) begin
+      wait_received(data_word, received_before);
+      span = $ceil(($realtime - t_origin) / core_period);
+    end else begin
+      core_cycles(step);
+      #0.3;
+      core_reset_pulse(reset_ns);
+      wait (core_wait_ready == 0);
+    end
+    fm_ready_period = 0;
+    cp_cycles(60);
+
+    // Framing by the opcodes of the cpout messages
+    framed = 1;
+    index  = words_before;
+    while (index < cpout_log.size() && framed) begin
+      word = cpout_log[index];
+      if (!(word[31:28] inside {CPOUT_LOOKUP, CPOUT_CFG_DATA, CPOUT_EVENT}) ||
+          (word[31:28] == CPOUT_CFG_DATA && index + 1 >= cpout_log.size())) begin
+        framed = 0;
+      end else begin
+        firsts.push_back(word);
+        datas.push_back(word[31:28] == CPOUT_CFG_DATA ? cpout_log[index + 1] : 32'd0);
+        index += word[31:28] == CPOUT_CFG_DATA ? 2 : 1;
+      end
+    end
+    if (!framed) begin
+      model.error($sformatf("%s: cpout word %0d is not a whole message, cpout%s", where, index - words_before,
+                            cpout_words_text(words_before)));
+      return;
+    end
+
+    // One EVENT core_reset. Taken out, the rest is the queue in stream order,
+    // each message once, with the CFG_DATA last.
+    core_events = 0;
+    event_at    = firsts.size();
+    foreach (firsts[i])
+      if (firsts[i] == EVENT_CORE_RESET_WORD) begin
+        core_events++;
+        event_at = i;
+      end
+    if (core_events != (step < 0 ? 0 : 1)) begin
+      model.error($sformatf("%s: %0d EVENT core_reset, cpout%s", where, core_events, cpout_words_text(words_before)));
+      return;
+    end
+    if (core_events == 1) begin
+      firsts.delete(event_at);
+      datas.delete(event_at);
+    end
+    in_order = firsts.size() == count + 1;
+    for (int i = 0; i < count && in_order; i++) begin
+      expected = {CPOUT_EVENT, EV_MALFORMED, 8'(data_reset_cases), 16'(i)};
+      in_order = firsts[i] == expected;
+    end
+    if (!in_order || firsts[count] != data_word) begin
+      model.error($sformatf("%s: cpout%s, expected %0d EVENT malformed and one CFG_DATA around EVENT core_reset",
+                            where, cpout_words_text(words_before), count));
+      return;
+    end
+    split          = event_at < count ? event_at : count;
+    answered_first = event_at > count;
+    value          = datas[count];
+
+    // Written whole before the reset it carries 9, read again after it the reset value
+    if (value != ((answered_first || step < 0) ? 9 : 3))
+      model.error($sformatf("%s: CFG_DATA %s EVENT core_reset carries %0d", where,
+                            answered_first ? "ahead of" : "after", value));
+  endtask
+
+  // Each mode is swept from its reference edge until the CFG_DATA is written
+  // whole before the reset, or past the cycles that it takes to reach cpout
+  task automatic test_cfg_data_reset();
+    int counts[2];
+    int span;
+    int unused;
+    int split;
+    int settled;
+    int resets;
+    int answered_before;
+    int answered_after;
+    int splits;
+    bit answered_first;
+
+    fm_ready_percent = 100;
+    fm_gap_percent   = 0;
+    counts           = '{0, 10};
+    foreach (counts[mode]) begin
+      cfg_data_reset_case(counts[mode], -1, span, answered_first, split);
+      if (span < 8)
+        model.error($sformatf("bench: CFG_DATA behind %0d malformed words on cpout after %0d cycles", counts[mode], span));
+      resets          = 0;
+      settled         = 0;
+      answered_before = 0;
+      answered_after  = 0;
+      splits          = 0;
+      for (int step = 0; step <= span + CROSSING_TAIL && settled < DATA_RESET_SETTLED; step++) begin
+        cfg_data_reset_case(counts[mode], step, unused, answered_first, split);
+        resets++;
+        settled = answered_first ? settled + 1 : 0;
+        if (answered_first)
+          answered_before++;
+        else
+          answered_after++;
+        if (split > 0 && split < counts[mode])
+          splits++;
+      end
+      $display("cfg_data_reset: %0d malformed words ahead, %0d resets, CFG_DATA ahead of EVENT core_reset %0d times, after it %0d times, malformed events split %0d times",
+               counts[mode], resets, answered_before, answered_after, splits);
+      if (answered_before == 0 || answered_after == 0)
+        model.error("bench: the core resets did not reach both sides of the CFG_DATA write");
+      if (counts[mode] > 0 && splits == 0)
+        model.error("bench: no core reset fell while the malformed events were leaving");
+    end
+  endtask
+
+  // --------------------------------------------------------------------------
   // Control-plane reset entry with the fabric manager still sending
   // --------------------------------------------------------------------------
 
@@ -3325,6 +3525,14 @@ module coronet_ce_tb;
     end
   end
 
+  initial forever begin
+    @(test_start);
+    if (test_name == "cfg_data_reset") begin
+      test_cfg_data_reset();
+      test_finished = 1;
+    end
+  end
+
   initial begin
     #(WATCHDOG_NS);
     $display("ERROR watchdog expired in test %s at %0.1f ns", test_name, $realtime);
@@ -3386,7 +3594,7 @@ module coronet_ce_tb;
     foreach (test_names[i]) begin
       if (!(test_names[i] inside {"latency", "workload", "misses", "races", "wrap", "backpressure", "core_reset",
                                   "cp_reset", "both_resets", "config", "ids", "paths", "reset_crossings",
-                                  "core_reset_entry", "cp_reset_entry", "give_up_race"})) begin
+                                  "core_reset_entry", "cp_reset_entry", "give_up_race", "cfg_data_reset"})) begin
         model.error($sformatf("unknown test %s", test_names[i]));
         break;
       end
