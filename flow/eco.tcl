@@ -2,7 +2,7 @@
 # eco.tcl  Metal-free timing ECO on the routed database
 # ----------------------------------------------------------------------------
 #
-# The routed database with its extracted parasitics. Cells are only swapped
+# The routed database with its hold buffers and extracted parasitics. Cells are only swapped
 # to another Vt flavour of the same cell, which has the same size, pins and
 # metal, so every wire stays as routed and only the implant layers of the GDS
 # change:
@@ -14,17 +14,16 @@
 # The stage then checks that nothing but such swaps changed, and writes
 # 5_3_eco.odb.
 #
-# An ECO that adds buffers needs the router again. With the turned macros'
-# stored access points that route stopped on two scan-enable pins without an
-# access point (DRT-1231, run 11), so it is not used.
+# Buffers are added only by the hold stage before it, which routes their
+# nets again.
 
 source [file join [file dirname [info script]] load.tcl]
 
 set ::clock_tree_built 1
-read_stage_db_corners [file join $build_dir 5_2_route.odb]
+read_stage_db_corners [file join $build_dir 5_2_hold.odb]
 set block [ord::get_db_block]
 foreach corner $corners {
-    read_spef -corner $corner [file join $build_dir 5_2_route.spef]
+    read_spef -corner $corner [file join $build_dir 5_2_hold.spef]
 }
 read_constraints $sdc_file
 puts "--- before the ECO, extracted"

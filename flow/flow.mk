@@ -25,7 +25,7 @@ STAGE_ENV := PLATFORM_DIR=$(PLATFORM_DIR) BUILD_DIR=$(STAGE_DIR) SDC_FILE=$(SDC)
              FLOW_THREADS=$(FLOW_THREADS) FLOW_SETTINGS_EXTRA=$(FLOW_SETTINGS_EXTRA)
 OPENROAD  := openroad -exit -no_init -threads $(FLOW_THREADS)
 
-.PHONY: platform synth floorplan pdn scan gplace place cts grt route eco final handoff \
+.PHONY: platform synth floorplan pdn scan gplace place cts grt route hold eco final handoff \
         check-floorplan check-tracks check-crossings check-macro-access FORCE
 
 platform:  build/platform/asap7/lef/asap7_tech_1x_201209.lef
@@ -38,6 +38,7 @@ place:     $(STAGE_DIR)/3_place.odb
 cts:       $(STAGE_DIR)/4_cts.odb
 grt:       $(STAGE_DIR)/5_1_grt.odb
 route:     $(STAGE_DIR)/5_2_route.odb
+hold:      $(STAGE_DIR)/5_2_hold.odb
 eco:       $(STAGE_DIR)/5_3_eco.odb
 final:     $(STAGE_DIR)/6_final.gds
 handoff:   $(STAGE_DIR)/handoff/SHA256SUMS
@@ -76,7 +77,8 @@ $(eval $(call stamp,$(STAGE_DIR)/stamps/place.sha256,$(STAGE_DIR)/2_3_scan.odb $
 $(eval $(call stamp,$(STAGE_DIR)/stamps/cts.sha256,$(STAGE_DIR)/3_place.odb $(SDC) flow/cts.tcl flow/scan_leaf_order.tcl $(STAGE_COMMON)))
 $(eval $(call stamp,$(STAGE_DIR)/stamps/grt.sha256,$(STAGE_DIR)/4_cts.odb $(SDC) flow/global_route.tcl flow/pin_margin.tcl $(STAGE_COMMON)))
 $(eval $(call stamp,$(STAGE_DIR)/stamps/route.sha256,$(STAGE_DIR)/5_1_grt.odb $(SDC) flow/detail_route.tcl flow/pin_access.tcl $(STAGE_COMMON)))
-$(eval $(call stamp,$(STAGE_DIR)/stamps/eco.sha256,$(STAGE_DIR)/5_2_route.odb $(SDC) flow/eco.tcl $(STAGE_COMMON)))
+$(eval $(call stamp,$(STAGE_DIR)/stamps/hold.sha256,$(STAGE_DIR)/5_2_route.odb $(SDC) flow/hold_eco.tcl $(STAGE_COMMON)))
+$(eval $(call stamp,$(STAGE_DIR)/stamps/eco.sha256,$(STAGE_DIR)/5_2_hold.odb $(SDC) flow/eco.tcl $(STAGE_COMMON)))
 $(eval $(call stamp,$(STAGE_DIR)/stamps/final.sha256,$(STAGE_DIR)/5_3_eco.odb $(SDC) flow/final.tcl $(STAGE_COMMON)))
 $(eval $(call stamp,$(STAGE_DIR)/stamps/handoff.sha256,$(addprefix $(STAGE_DIR)/6_final.,odb gds v spef) $(SDC) flow/views.tcl $(STAGE_COMMON)))
 
@@ -130,6 +132,11 @@ $(STAGE_DIR)/5_1_grt.odb: $(STAGE_DIR)/stamps/grt.sha256 | $(STAGE_DIR)/logs
 $(STAGE_DIR)/5_2_route.odb: $(STAGE_DIR)/stamps/route.sha256 | $(STAGE_DIR)/logs
 	time $(STAGE_ENV) $(OPENROAD) flow/pin_access.tcl 2>&1 | tee $(STAGE_DIR)/logs/5_2_pins.log
 	time $(STAGE_ENV) $(OPENROAD) flow/detail_route.tcl 2>&1 | tee $(STAGE_DIR)/logs/5_2_route.log
+
+# Hold misses that no Vt swap can mend get buffers, and their nets are routed
+# again on the routed database
+$(STAGE_DIR)/5_2_hold.odb: $(STAGE_DIR)/stamps/hold.sha256 | $(STAGE_DIR)/logs
+	time $(STAGE_ENV) $(OPENROAD) flow/hold_eco.tcl 2>&1 | tee $(STAGE_DIR)/logs/5_2_hold.log
 
 # The last setup and slew misses are repaired on the routed database by Vt
 # swaps alone, which leave every wire as routed

@@ -1,0 +1,177 @@
+# ----------------------------------------------------------------------------
+# hold_eco.tcl  Hold buffers on the routed database
+# ----------------------------------------------------------------------------
+#
+# Hold misses that the detailed route leaves, where no Vt swap can slow the
+# path (a port buffer into a scan input, run 35), get delay buffers from the
+# repair on the extracted database. Every cell of the route stays where it is,
+# the wires of the nets whose pins changed are destroyed, and the router
+# routes those nets again on the routed database. Without a miss below the
+# target the database passes unchanged.
+
+source [file join [file dirname [info script]] load.tcl]
+
+set ::clock_tree_built 1
+read_stage_db_corners [file join $build_dir 5_2_route.odb]
+set block [ord::get_db_block]
+set spef  [file join $build_dir 5_2_route.spef]
+foreach corner $corners {
+    read_spef -corner $corner $spef
+}
+read_constraints $sdc_file
+puts "--- before the hold buffers, extracted"
+report_stage_timing 5_2_hold_before
+
+# Hold target of the repair, in ps. The buffers' own wires add delay, so the
+# route after the repair lands above it.
+set hold_buffer_margin 5
+
+# ============================================================================
+# Misses
+# ============================================================================
+
+set misses 0
+foreach corner $corners {
+    set paths [find_timing_paths -path_delay min -corner $corner -slack_max [expr {$hold_buffer_margin * 1e-12}] \
+                   -group_path_count 1000 -endpoint_path_count 1]
+    puts "[llength $paths] hold endpoints under $hold_buffer_margin ps at $corner"
+    incr misses [llength $paths]
+}
+
+set report [open [file join $build_dir 5_2_hold.rpt] w]
+if {$misses == 0} {
+    puts $report "hold_buffers           0"
+    close $report
+    write_db [file join $build_dir 5_2_hold.odb]
+    file copy -force $spef [file join $build_dir 5_2_hold.spef]
+    exit
+}
+
+# ============================================================================
+# Repair
+# ============================================================================
+
+proc net_pins {block} {
+    set pins {}
+    foreach net [$block getNets] {
+        if {[$net getSigType] in {POWER GROUND}} {
+            continue
+        }
+        set names {}
+        foreach iterm [$net getITerms] {
+            lappend names "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+        }
+        dict set pins [$net getName] [lsort $names]
+    }
+    return $pins
+}
+
+set pins_before [net_pins $block]
+set cells_before {}
+foreach inst [$block getInsts] {
+    dict set cells_before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+}
+
+# Only the new buffers may move in legalization, so every other cell is held
+set held {}
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend held $inst
+    }
+}
+
+global_route -start_incremental
+repair_timing -hold -setup_margin $setup_margin -hold_margin $hold_buffer_margin -verbose
+detailed_placement -max_displacement $detail_max_displacement
+foreach inst $held {
+    $inst setPlacementStatus PLACED
+}
+
+# Nothing but new cells
+set added 0
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $cells_before $name]} {
+        incr added
+        continue
+    }
+    set state [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+    if {$state ne [dict get $cells_before $name]} {
+        error "hold buffers: $name changed from [dict get $cells_before $name] to $state"
+    }
+}
+if {[llength [$block getInsts]] - $added != [dict size $cells_before]} {
+    error "hold buffers: cells were removed"
+}
+
+# Wires of the nets whose pins changed
+set rerouted 0
+dict for {name names} [net_pins $block] {
+    if {[dict exists $pins_before $name] && [dict get $pins_before $name] eq $names} {
+        continue
+    }
+    set net [$block findNet $name]
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+    incr rerouted
+}
+puts "hold buffers: $added added, $rerouted nets to route"
+global_route -end_incremental
+
+# ============================================================================
+# Route
+# ============================================================================
+
+set drc_report [file join $build_dir 5_2_hold_drc.rpt]
+set_routing_layers -signal $signal_layers
+pin_access
+detailed_route -no_pin_access -output_drc $drc_report -drc_report_iter_step 5 -verbose 1
+
+set markers 0
+if {![file exists $drc_report]} {
+    error "$drc_report was not written"
+}
+set file [open $drc_report]
+foreach line [split [read $file] \n] {
+    if {[string match "violation type*" $line]} {
+        incr markers
+    }
+}
+close $file
+
+set unrouted 0
+foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
+        continue
+    }
+    if {[$net getWire] eq "NULL"} {
+        incr unrouted
+    }
+}
+
+puts $report [format "%-22s %d" hold_buffers $added]
+puts $report [format "%-22s %d" nets_rerouted $rerouted]
+puts $report [format "%-22s %d" drc_markers $markers]
+puts $report [format "%-22s %d" unrouted_nets $unrouted]
+close $report
+write_db [file join $build_dir 5_2_hold.odb]
+if {$unrouted > 0} {
+    error "$unrouted signal nets have no wires"
+}
+if {$markers > 0} {
+    error "detailed route after the hold buffers left $markers markers"
+}
+
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file [file join $platform_dir rcx_patterns.rules]
+set spef [file join $build_dir 5_2_hold.spef]
+write_spef $spef
+foreach corner $corners {
+    read_spef -corner $corner $spef
+}
+read_constraints $sdc_file
+puts "--- after the hold buffers, extracted"
+report_clock_arrivals 5_2_hold
+report_stage_timing 5_2_hold
