@@ -83,6 +83,17 @@ foreach inst [$block getInsts] {
 
 global_route -start_incremental
 repair_timing -hold -setup_margin $setup_margin -hold_margin $hold_buffer_margin -verbose
+
+# A buffer that abuts a routed cell changes that cell's access pattern, and
+# the router then found no access point on a neighbour's scan enable
+# (DRT-1231, run 35), so each new buffer keeps one site clear on both sides
+set new_cells {}
+foreach inst [$block getInsts] {
+    if {![dict exists $cells_before [$inst getName]]} {
+        lappend new_cells [$inst getName]
+    }
+}
+set_placement_padding -instances [get_cells $new_cells] -left 1 -right 1
 detailed_placement -max_displacement $detail_max_displacement
 foreach inst $held {
     $inst setPlacementStatus PLACED
