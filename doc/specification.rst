@@ -655,12 +655,13 @@ Table 16 gives the names that the sign-off configuration and the testbench use.
 14 RTL freeze
 =============
 
-The RTL is frozen as of commit 25a6ece, the last change to rtl/, declared once
-the whole sign-off command had run in both modes on a routed design built from
-it (runs 10 and 11, recorded in "Routed design and whole sign-off run"). The
+The RTL was frozen as of commit 25a6ece, declared once the whole sign-off
+command had run in both modes on a routed design built from it (runs 10 and
+11, recorded in "Routed design and whole sign-off run"). The
 outline that the frozen RTL gives at 52% starting utilization is recorded in
 "Outline at RTL freeze" and in section 7. A later change to rtl/ needs a reason from a report, a review finding or a failing
-test, named in its commit message and in the review table. Coverage (90% of
+test, named in its commit message and in the review table. Release 1.3 and
+release 1.5 are such changes (review cases C8 to C11 for release 1.5). Coverage (90% of
 lines and branches) runs in CI with the bench and mutants.
 
 Release 1.3 makes one change to the frozen RTL. The low byte of the
@@ -670,7 +671,7 @@ and a TIELOx1 (u_lo), both kept, and the REVISION parameter selects the one
 that drives the bit. The layout places the two cells of a bit side by side in
 one row, so that a later change in metal and via layers alone can flip the bit
 by moving one connection, with no new base mask. Release 1.3 reads revision
-0x01, and release 1.4 sets it to 0x02 in this way (section 15).
+0x01, and release 1.5 reads 0x02, set in the sources (section 15).
 
 The timer takes the tie outputs as constants, and fed straight into the read
 mux they would leave five of its inputs as unconstrained endpoints. The

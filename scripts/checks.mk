@@ -95,7 +95,7 @@ checks-bad: $(VT_DATABASE) $(SCAN_DATABASE) $(CHAIN_REPORT)
 # A difference is the expected result, so only a netlist that cannot be read
 # (status 2) fails the target.
 BASE    ?= build/coronet_ce/1_synth.v
-CHANGED ?= build/coronet_ce_eco1/1_synth.v
+CHANGED ?=
 
 # A shell pattern, expanded when the recipe runs after the platform is built
 CONES_LIBERTY := $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_SS_*.lib*
@@ -104,6 +104,7 @@ CONES_CASES   := tests/cases/changed_cones
 .PHONY: changed-cones
 
 changed-cones: $(BASE) $(CHANGED) platform
+	@test -n "$(CHANGED)" || { echo "FAIL: CHANGED names no netlist"; exit 1; }
 	@mkdir -p $(CHECK_BUILD)
 	status=0; python3 scripts/changed_cones.py $(BASE) $(CHANGED) --liberty $(CONES_LIBERTY) \
 	    > $(CHECK_BUILD)/changed_cones.txt || status=$$?; \
