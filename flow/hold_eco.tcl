@@ -135,10 +135,34 @@ global_route -end_incremental
 # Route
 # ============================================================================
 
+# The router can stop on a pin of an untouched net that it finds without an
+# access point (DRT-1231, on a scan enable in run 35). That net's wires are
+# destroyed as well and the route is run again, up to four times.
 set drc_report [file join $build_dir 5_2_hold_drc.rpt]
 set_routing_layers -signal $signal_layers
 pin_access
-detailed_route -no_pin_access -output_drc $drc_report -drc_report_iter_step 5 -verbose 1
+for {set attempt 1} {1} {incr attempt} {
+    utl::teeStringBegin
+    set failed [catch {detailed_route -no_pin_access -output_drc $drc_report -drc_report_iter_step 5 -verbose 1} message]
+    set output [utl::teeStringEnd]
+    if {!$failed} {
+        break
+    }
+    if {$attempt == 4 || ![regexp {Pin (\S+) does not have access point} $output all pin_name]} {
+        error "detailed route after the hold buffers: $message"
+    }
+    set split [string last / $pin_name]
+    set inst  [$block findInst [string range $pin_name 0 [expr {$split - 1}]]]
+    if {$inst eq "NULL"} {
+        error "detailed route after the hold buffers: no instance for $pin_name"
+    }
+    set net [[$inst findITerm [string range $pin_name [expr {$split + 1}] end]] getNet]
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+    incr rerouted
+    puts "hold buffers: route attempt $attempt stopped at $pin_name, net [$net getName] routed again"
+}
 
 set markers 0
 if {![file exists $drc_report]} {
