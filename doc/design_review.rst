@@ -18,7 +18,9 @@ cells of release 1.3 and the metal-only change planned as release 1.4, and
 R23 to R27 for the work order of that change.
 Cases C1 to C4 were found later by reading the design, C5 by the protocol
 model, C6 by the first routing run and C7 by the closing run of release
-1.1, and each was checked as its row notes. Runs are named by their testbench names (+test=...),
+1.1, and each was checked as its row notes. C8 to C11 were found after
+release 1.3 by directed simulation runs and by reading the constraints, and
+release 1.5 fixes them. Runs are named by their testbench names (+test=...),
 and the other covers are runs of the flow. A status of "passes" means that
 every named run passes on the RTL, "open" that the case is still failing,
 "partly" that a named run or check is still
@@ -132,6 +134,33 @@ every case.
        kit's M4 spacing table asks 72 nm next to a wide            check_floorplan holds the gap, with a bad      16 had one);
        shape, which the router takes the lower bank's              case of abutting banks. The deck, which draws  check_floorplan bad
        obstruction to be (run 15: one marker).                     the banks as their LEF pins, passed before.    case (banks abutting)
+
+   C8  Under full-rate traffic, rst_core_n falls mid-     high     A register behind each two-stage synchronizer  core_reset_entry,        passes
+       cycle. The core is in reset from the second edge            is the domain's reset, and the port registers  cp_reset_entry and the
+       on, but req_ready and desc_valid, cleared by that           are cleared from the synchronizer output one   no-transfer-in-reset
+       reset, stay high one more cycle, so a request is            cycle ahead of it. Reading the first stage to  invariants
+       taken and a descriptor sent while the logic behind          close the ports one edge earlier was rejected,
+       them is in reset. cpin_ready and cpout_valid do             since the crossings check requires each stage
+       the same on clk_cp.                                         but the last to feed only the next.
+
+   C9  The fabric manager sends CFG_READs back to back    high     The cpin write side (acceptance, framing count cp_reset_entry (reads,   passes
+       and its interface, reset by the same rst_cp_n               and the FIFO's write reset) leaves the running CFG_WRITE and UPDATE at
+       through its own synchronizer, sends until the edge          state one cycle after the domain, and an       the last edge)
+       before the block is in reset. That word is pushed           invariant checks that every word taken on the
+       one cycle after its transfer, when the FIFO's               wire is written.
+       write side is already reset, so the read is never
+       answered.
+
+   C10 A FILL or UPDATE whose write slot falls in the     medium   A follower of a lookup given up goes to        give_up_race at depths   passes
+       cycle after a lookup's last time-out makes the              no_route ahead of a wake in the same cycle.    16 and 48
+       joined entries ready, while the owner has already
+       ended no_route, so one lookup ends both ways.
+
+   C11 The SDC derates the SRAM macros' delay arcs only,  medium   set_timing_derate -cell_check with early and   macro input timing       passes
+       so their flat 50 ps setup and hold checks get none          late factors of 1.10 on the three macro        report; slack of run 36
+       of the 10% margin that the specification gives              masters, which raises both checks to 55 ps.
+       them, and the thinnest FF hold endpoints are the
+       tag macro's inputs.
 
    R14 Straps over a macro follow a pitch counted from    high     Straps over each macro are placed from its own release 1.2 record         passes
        the core edge: the connection column has one VDD            box, found by query, with as many VDD as VSS   (drop by segment,

@@ -5,9 +5,8 @@
 # Hold misses that the detailed route leaves, where no Vt swap can slow the
 # path (a port buffer into a scan input, run 35), get delay buffers from the
 # repair on the extracted database. Every cell of the route stays where it is,
-# the wires of the nets whose pins changed are destroyed, and the router
-# routes those nets again on the routed database. Without a miss below the
-# target the database passes unchanged.
+# and the design is routed again on the updated global route. Without a miss
+# below the target the database passes unchanged.
 
 source [file join [file dirname [info script]] load.tcl]
 
@@ -83,17 +82,6 @@ foreach inst [$block getInsts] {
 
 global_route -start_incremental
 repair_timing -hold -setup_margin $setup_margin -hold_margin $hold_buffer_margin -verbose
-
-# A buffer that abuts a routed cell changes that cell's access pattern, and
-# the router then found no access point on a neighbour's scan enable
-# (DRT-1231, run 35), so each new buffer keeps one site clear on both sides
-set new_cells {}
-foreach inst [$block getInsts] {
-    if {![dict exists $cells_before [$inst getName]]} {
-        lappend new_cells [$inst getName]
-    }
-}
-set_placement_padding -instances [get_cells $new_cells] -left 1 -right 1
 detailed_placement -max_displacement $detail_max_displacement
 foreach inst $held {
     $inst setPlacementStatus PLACED
@@ -116,53 +104,36 @@ if {[llength [$block getInsts]] - $added != [dict size $cells_before]} {
     error "hold buffers: cells were removed"
 }
 
-# Wires of the nets whose pins changed
-set rerouted 0
+# Nets whose pins changed
+set changed 0
 dict for {name names} [net_pins $block] {
-    if {[dict exists $pins_before $name] && [dict get $pins_before $name] eq $names} {
-        continue
+    if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne $names} {
+        incr changed
     }
-    set net [$block findNet $name]
-    if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-    }
-    incr rerouted
 }
-puts "hold buffers: $added added, $rerouted nets to route"
+puts "hold buffers: $added added, $changed nets changed"
 global_route -end_incremental
 
 # ============================================================================
 # Route
 # ============================================================================
 
-# The router can stop on a pin of an untouched net that it finds without an
-# access point (DRT-1231, on a scan enable in run 35). That net's wires are
-# destroyed as well and the route is run again, up to four times.
+# On the routed database the router rips up held neighbours of the new
+# wires and then stops on their pins, which it finds without an access point
+# (DRT-1231, scan enables, run 35's hold stage, tried four times). Every
+# signal wire is therefore destroyed and the whole design routed again on the
+# incremental global route's guides, with fresh pin access, as the route
+# stage does.
+foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+}
+
 set drc_report [file join $build_dir 5_2_hold_drc.rpt]
 set_routing_layers -signal $signal_layers
 pin_access
-for {set attempt 1} {1} {incr attempt} {
-    utl::teeStringBegin
-    set failed [catch {detailed_route -no_pin_access -output_drc $drc_report -drc_report_iter_step 5 -verbose 1} message]
-    set output [utl::teeStringEnd]
-    if {!$failed} {
-        break
-    }
-    if {$attempt == 4 || ![regexp {Pin (\S+) does not have access point} $output all pin_name]} {
-        error "detailed route after the hold buffers: $message"
-    }
-    set split [string last / $pin_name]
-    set inst  [$block findInst [string range $pin_name 0 [expr {$split - 1}]]]
-    if {$inst eq "NULL"} {
-        error "detailed route after the hold buffers: no instance for $pin_name"
-    }
-    set net [[$inst findITerm [string range $pin_name [expr {$split + 1}] end]] getNet]
-    if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-    }
-    incr rerouted
-    puts "hold buffers: route attempt $attempt stopped at $pin_name, net [$net getName] routed again"
-}
+detailed_route -no_pin_access -output_drc $drc_report -drc_report_iter_step 5 -verbose 1
 
 set markers 0
 if {![file exists $drc_report]} {
@@ -187,7 +158,7 @@ foreach net [$block getNets] {
 }
 
 puts $report [format "%-22s %d" hold_buffers $added]
-puts $report [format "%-22s %d" nets_rerouted $rerouted]
+puts $report [format "%-22s %d" nets_changed $changed]
 puts $report [format "%-22s %d" drc_markers $markers]
 puts $report [format "%-22s %d" unrouted_nets $unrouted]
 close $report

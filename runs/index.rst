@@ -197,6 +197,18 @@ The bump count is cleared again at the scrubber's first visit of set 0, at most
 bump, so at most 10,918 bumps fit before that visit, against the 16,383 that
 the mutant needs. No run of any length can therefore see it, and the mutant
 changes no output that the design can reach (runs/reset_and_mutants.rst).
+On the RTL of release 1.5 the command draws other mutants. With the testbench
+of commit 8ad63a6 (4 threads, 482 s) it catches 30 of 30 of the whole design
+and 19 of 20 of the control draw. The survivor is mutant 105
+(ce_cpout_arbiter.sv:66, the reset select of second_valid_q held at 0, so the
+pending second word of a CFG_DATA is not cleared by the core reset). The reset
+clears out_valid_q in its first cycle, and msg_ready is low in reset, so
+second_valid_q loads 0 in the second cycle of any reset. Only a core reset of
+one clk_core cycle shows the mutant, against the 40 ns (36 cycles) that the
+interface specification requires. The test cfg_data_reset sweeps a 40 ns core
+reset cycle by cycle across a CFG_DATA and fails on a copy of the RTL without
+that reset line (runs/tests_reset_and_race.txt), but it cannot see mutant 105.
+
 The nine survivors of the earlier run (commit 4536cd9) are each killed by the
 new tests, one mutant at a time.
 
