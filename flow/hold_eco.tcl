@@ -118,9 +118,9 @@ global_route -end_incremental
 # Route
 # ============================================================================
 
-# On the routed database the router rips up held neighbours of the new
-# wires and then stops on their pins, which it finds without an access point
-# (DRT-1231, scan enables, run 35's hold stage, tried four times). Every
+# On the routed database the router stopped on pins of untouched nets that it
+# found without an access point (DRT-1231, two scan enables in two attempts,
+# run 35's hold stage). Every
 # signal wire is therefore destroyed and the whole design routed again on the
 # incremental global route's guides, with fresh pin access, as the route
 # stage does.
