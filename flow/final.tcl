@@ -5,7 +5,7 @@
 source [file join [file dirname [info script]] load.tcl]
 
 set ::clock_tree_built 1
-read_stage_db_corners [file join $build_dir 5_3_eco.odb]
+read_stage_db_corners [file join $build_dir 5_4_clock.odb]
 set block [ord::get_db_block]
 
 # ============================================================================

@@ -25,7 +25,7 @@ STAGE_ENV := PLATFORM_DIR=$(PLATFORM_DIR) BUILD_DIR=$(STAGE_DIR) SDC_FILE=$(SDC)
              FLOW_THREADS=$(FLOW_THREADS) FLOW_SETTINGS_EXTRA=$(FLOW_SETTINGS_EXTRA)
 OPENROAD  := openroad -exit -no_init -threads $(FLOW_THREADS)
 
-.PHONY: platform synth floorplan pdn scan gplace place cts grt route hold eco final handoff \
+.PHONY: platform synth floorplan pdn scan gplace place cts grt route hold eco clock final handoff \
         check-floorplan check-tracks check-crossings check-macro-access FORCE
 
 platform:  build/platform/asap7/lef/asap7_tech_1x_201209.lef
@@ -40,6 +40,7 @@ grt:       $(STAGE_DIR)/5_1_grt.odb
 route:     $(STAGE_DIR)/5_2_route.odb
 hold:      $(STAGE_DIR)/5_2_hold.odb
 eco:       $(STAGE_DIR)/5_3_eco.odb
+clock:     $(STAGE_DIR)/5_4_clock.odb
 final:     $(STAGE_DIR)/6_final.gds
 handoff:   $(STAGE_DIR)/handoff/SHA256SUMS
 
@@ -79,7 +80,8 @@ $(eval $(call stamp,$(STAGE_DIR)/stamps/grt.sha256,$(STAGE_DIR)/4_cts.odb $(SDC)
 $(eval $(call stamp,$(STAGE_DIR)/stamps/route.sha256,$(STAGE_DIR)/5_1_grt.odb $(SDC) flow/detail_route.tcl flow/pin_access.tcl $(STAGE_COMMON)))
 $(eval $(call stamp,$(STAGE_DIR)/stamps/hold.sha256,$(STAGE_DIR)/5_2_route.odb $(SDC) flow/hold_eco.tcl $(STAGE_COMMON)))
 $(eval $(call stamp,$(STAGE_DIR)/stamps/eco.sha256,$(STAGE_DIR)/5_2_hold.odb $(SDC) flow/eco.tcl $(STAGE_COMMON)))
-$(eval $(call stamp,$(STAGE_DIR)/stamps/final.sha256,$(STAGE_DIR)/5_3_eco.odb $(SDC) flow/final.tcl $(STAGE_COMMON)))
+$(eval $(call stamp,$(STAGE_DIR)/stamps/clock.sha256,$(STAGE_DIR)/5_3_eco.odb $(SDC) flow/clock_eco.tcl $(STAGE_COMMON)))
+$(eval $(call stamp,$(STAGE_DIR)/stamps/final.sha256,$(STAGE_DIR)/5_4_clock.odb $(SDC) flow/final.tcl $(STAGE_COMMON)))
 $(eval $(call stamp,$(STAGE_DIR)/stamps/handoff.sha256,$(addprefix $(STAGE_DIR)/6_final.,odb gds v spef) $(SDC) flow/views.tcl $(STAGE_COMMON)))
 
 # ============================================================================
@@ -142,6 +144,11 @@ $(STAGE_DIR)/5_2_hold.odb: $(STAGE_DIR)/stamps/hold.sha256 | $(STAGE_DIR)/logs
 # swaps alone, which leave every wire as routed
 $(STAGE_DIR)/5_3_eco.odb: $(STAGE_DIR)/stamps/eco.sha256 | $(STAGE_DIR)/logs
 	time $(STAGE_ENV) $(OPENROAD) flow/eco.tcl 2>&1 | tee $(STAGE_DIR)/logs/5_3_eco.log
+
+# Clock leaf drivers whose loads see a slow edge or whose port registers
+# arrive far from the mean take another Vt flavour
+$(STAGE_DIR)/5_4_clock.odb: $(STAGE_DIR)/stamps/clock.sha256 | $(STAGE_DIR)/logs
+	time $(STAGE_ENV) $(OPENROAD) flow/clock_eco.tcl 2>&1 | tee $(STAGE_DIR)/logs/5_4_clock.log
 
 $(STAGE_DIR)/6_final.odb: $(STAGE_DIR)/stamps/final.sha256 | $(STAGE_DIR)/logs
 	time $(STAGE_ENV) $(OPENROAD) flow/final.tcl 2>&1 | tee $(STAGE_DIR)/logs/6_final.log
