@@ -4,9 +4,10 @@
 #
 # Hold misses that the detailed route leaves, where no Vt swap can slow the
 # path (a port buffer into a scan input, run 35), get delay buffers from the
-# repair on the extracted database. Every cell of the route stays where it is,
-# and the design is routed again on the updated global route. Without a miss
-# below the target the database passes unchanged.
+# repair on the extracted database, and clock leaf drivers with a slow load
+# take the next size. Every other cell of the route stays where it is, and
+# the design is routed again on the updated global route. With neither, the
+# database passes unchanged.
 
 source [file join [file dirname [info script]] load.tcl]
 
@@ -31,14 +32,33 @@ set hold_buffer_margin 5
 
 set misses 0
 foreach corner $corners {
-    set paths [find_timing_paths -path_delay min -corner $corner -slack_max [expr {$hold_buffer_margin * 1e-12}] \
+    set paths [find_timing_paths -path_delay min -corner $corner -slack_max $hold_buffer_margin \
                    -group_path_count 1000 -endpoint_path_count 1]
     puts "[llength $paths] hold endpoints under $hold_buffer_margin ps at $corner"
     incr misses [llength $paths]
 }
 
+# Clock leaf drivers whose loads see a slow edge at SS take the next size,
+# since the Vt swap of the clock leaf stage alone left one pin of run 35 at
+# 62.3 ps at TT (sign-off run 37, limit 60). The limit of that stage is kept.
+set clock_slew_target 68
+set clock_sizes       {BUFx12_ASAP7_75t BUFx16f_ASAP7_75t BUFx24_ASAP7_75t}
+set slow_leaves {}
+foreach pin [all_registers -edge_triggered -clock_pins] {
+    set slew [expr {[get_property $pin slew_max] * 1.0}]
+    if {$slew <= $clock_slew_target} {
+        continue
+    }
+    set drivers [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+    if {[llength $drivers] == 1} {
+        set inst [sta::sta_to_db_inst [get_cells -of_objects $drivers]]
+        dict set slow_leaves [$inst getName] [format "%.1f ps at %s" $slew [get_full_name $pin]]
+    }
+}
+puts "[dict size $slow_leaves] clock leaf drivers with a load over $clock_slew_target ps"
+
 set report [open [file join $build_dir 5_2_hold.rpt] w]
-if {$misses == 0} {
+if {$misses == 0 && [dict size $slow_leaves] == 0} {
     puts $report "hold_buffers           0"
     close $report
     write_db [file join $build_dir 5_2_hold.odb]
@@ -81,13 +101,32 @@ foreach inst [$block getInsts] {
 }
 
 global_route -start_incremental
+
+set resized 0
+dict for {name reason} $slow_leaves {
+    set inst   [$block findInst $name]
+    set master [[$inst getMaster] getName]
+    if {![regexp {^(.*)_(L|R|SL)$} $master all stem flavour] || [set size [lsearch $clock_sizes $stem]] < 0
+        || $size == [llength $clock_sizes] - 1} {
+        puts "clock leaf $name ($master) has no larger size ($reason)"
+        continue
+    }
+    set larger [[ord::get_db] findMaster [lindex $clock_sizes [expr {$size + 1}]]_$flavour]
+    $inst swapMaster $larger
+    $inst setPlacementStatus PLACED
+    dict set cells_before $name [list [$larger getName]]
+    incr resized
+    puts "clock leaf $name from $master to [$larger getName] ($reason)"
+}
+
 repair_timing -hold -setup_margin $setup_margin -hold_margin $hold_buffer_margin -verbose
 detailed_placement -max_displacement $detail_max_displacement
 foreach inst $held {
     $inst setPlacementStatus PLACED
 }
 
-# Nothing but new cells
+# Nothing but new cells, and the larger leaf drivers, which legalization may
+# move
 set added 0
 foreach inst [$block getInsts] {
     set name [$inst getName]
@@ -96,6 +135,9 @@ foreach inst [$block getInsts] {
         continue
     }
     set state [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+    if {[dict exists $slow_leaves $name]} {
+        set state [lrange $state 0 0]
+    }
     if {$state ne [dict get $cells_before $name]} {
         error "hold buffers: $name changed from [dict get $cells_before $name] to $state"
     }
@@ -158,6 +200,7 @@ foreach net [$block getNets] {
 }
 
 puts $report [format "%-22s %d" hold_buffers $added]
+puts $report [format "%-22s %d" clock_leaves_resized $resized]
 puts $report [format "%-22s %d" nets_changed $changed]
 puts $report [format "%-22s %d" drc_markers $markers]
 puts $report [format "%-22s %d" unrouted_nets $unrouted]
