@@ -28,8 +28,11 @@ module ce_cp_bridge_tb;
     forever #1.25 clk_cp = ~clk_cp;
   end
 
-  ce_reset_sync u_core_reset (.clk(clk_core), .rst_n_async(rst_core_n), .rst(core_rst));
-  ce_reset_sync u_cp_reset (.clk(clk_cp), .rst_n_async(rst_cp_n), .rst(cp_rst));
+  logic cp_port_rst;
+  logic core_port_rst_unused;
+
+  ce_reset_sync u_core_reset (.clk(clk_core), .rst_n_async(rst_core_n), .rst(core_rst), .port_rst(core_port_rst_unused));
+  ce_reset_sync u_cp_reset (.clk(clk_cp), .rst_n_async(rst_cp_n), .rst(cp_rst), .port_rst(cp_port_rst));
 
   logic        cpin_valid = 1'b0;
   logic [31:0] cpin_data = '0;

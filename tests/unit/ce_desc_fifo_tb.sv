@@ -7,6 +7,7 @@ module ce_desc_fifo_tb;
 
   logic         clk = 1'b0;
   logic         rst = 1'b1;
+  logic         port_rst;
   logic         scan_en = 1'b0;
   logic         push = 1'b0;
   logic [255:0] push_data = '0;
@@ -14,6 +15,8 @@ module ce_desc_fifo_tb;
   logic [255:0] desc_data;
   logic         desc_ready = 1'b0;
   logic         popped;
+
+  assign port_rst = rst;
 
   ce_desc_fifo dut (.*);
 
