@@ -157,7 +157,7 @@ every case.
        ended no_route, so one lookup ends both ways.
 
    C11 The SDC derates the SRAM macros' delay arcs only,  medium   set_timing_derate -cell_check with early and   macro input timing       passes
-       so their flat 50 ps setup and hold checks get none          late factors of 1.10 on the three macro        report; slack of run 36
+       so their flat 50 ps setup and hold checks get none          late factors of 1.10 on the three macro        report; slack of run 39
        of the 10% margin that the specification gives              masters, which raises both checks to 55 ps.
        them, and the thinnest FF hold endpoints are the
        tag macro's inputs.

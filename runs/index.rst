@@ -57,6 +57,11 @@ placer.
    32   run 27, 3cf8a95   change        +19.4     0          +3.8 FF   0         0         18,317    release_1_4.rst
    33   run 32, 3cf8a95   sign-off      +19.4     0          +3.8 FF   0         0 / 0     18,317    release_1_4.rst
    34   run 32, 6624b21   release       +19.4     0          +3.8 FF   0         0 / 0     18,317    release_1_4.rst
+   35   5cad8ad (clone)   final, views  +13.4     0          +4.8 FF   0         0         18,299    release_1_5.rst
+   36   run 35, df1e59a   sign-off      +13.4     0          +3.6 FF   0         0 / 0     18,299    release_1_5.rst
+   37   run 35, 39a6e65   sign-off      stopped   stopped    stopped   0         not run   18,299    release_1_5.rst
+   38   run 35, 3503605   final, views  +12.3     0          +4.3 FF   0         0         18,300    release_1_5.rst
+   39   run 38, 3503605   sign-off      +12.3     0          +3.4 FF   0         0 / 0     18,300    release_1_5.rst
    ==== ================= ============= ========= ========== ========= ========= ======= ========= =============================
 
 The clk_cp group met in every run (+537 ps or more). On run 2's database the
@@ -114,6 +119,15 @@ sign-off run of run 32, the change as it stands (SIGNOFF PASS), and run 34
 ``signoff run --release`` of coronet_ce_eco1 on it (SIGNOFF PASS). The DRC column of the
 builds of the change gives the markers with a routed net in the router's
 scratch route and rule check.
+
+Runs 35 to 39 belong to release 1.5 (release_1_5.rst), a new full layout.
+Run 35 is the closing build in a clean clone, started at commit 5cad8ad, and
+finished with the hold stage of commit df1e59a after its detailed route left
+one hold miss. Run 36 is its recorded sign-off run, which failed crossings
+and clocks, and run 37 a sign-off run after the clock leaf stage, stopped
+once clocks had failed again on one clock-pin slew. Run 38 redid the flow
+from the hold stage at commit 3503605, and run 39 is its recorded sign-off
+run.
 
 Runs 12 and 13 closed release 1.0 (signoff_run13.rst). Run 14 is the release
 1.1 floorplan, with the macros unturned in full-height columns, judged at
