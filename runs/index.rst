@@ -62,6 +62,7 @@ placer.
    37   run 35, 39a6e65   sign-off      stopped   stopped    stopped   0         not run   18,299    release_1_5.rst
    38   run 35, 3503605   final, views  +12.3     0          +4.3 FF   0         0         18,300    release_1_5.rst
    39   run 38, 3503605   sign-off      +12.3     0          +3.4 FF   0         0 / 0     18,300    release_1_5.rst
+   40   run 38, f1c9d1e   release       +12.3     0          +3.4 FF   0         0 / 0     18,300    release_1_5.rst
    ==== ================= ============= ========= ========== ========= ========= ======= ========= =============================
 
 The clk_cp group met in every run (+537 ps or more). On run 2's database the
@@ -126,8 +127,9 @@ finished with the hold stage of commit df1e59a after its detailed route left
 one hold miss. Run 36 is its recorded sign-off run, which failed crossings
 and clocks, and run 37 a sign-off run after the clock leaf stage, stopped
 once clocks had failed again on one clock-pin slew. Run 38 redid the flow
-from the hold stage at commit 3503605, and run 39 is its recorded sign-off
-run.
+from the hold stage at commit 3503605, run 39 is its recorded sign-off run,
+and run 40 is ``signoff run --release`` on it at commit f1c9d1e (SIGNOFF
+PASS, 29 checks).
 
 Runs 12 and 13 closed release 1.0 (signoff_run13.rst). Run 14 is the release
 1.1 floorplan, with the macros unturned in full-height columns, judged at

@@ -179,7 +179,11 @@ Run 36, the first sign-off run of run 35's design, is kept in Table 5.
    36    FAIL       crossings (names), clocks (64.7 ps at TT, 55.8 ps at FF)
    37    stopped    clocks (62.3 ps at TT), after 20 checks; crossings passed
    39    PASS       none of 28
+   40    PASS       none of 29 (``--release`` at commit f1c9d1e, record 17 of 17)
    ===== ========== ============================================================
+
+Run 40 is ``signoff run --release`` on run 38's build at commit f1c9d1e, which
+adds run 39's figures to runs/signoff.csv. Release 1.5 is that commit.
 
 
 6 Open
@@ -187,8 +191,7 @@ Run 36, the first sign-off run of run 35's design, is kept in Table 5.
 
 The clock-pin slew at TT (59.6 ps against 60) and the FF port-register
 spread (50.8 ps against 55.6) pass by little, and the FF hold margin is
-+3.4 ps, on a scan input's port path. ``signoff run --release`` has not been
-run on release 1.5, and drc ran under seed 1 only. The hold stage routes the
++3.4 ps, on a scan input's port path. drc ran under seed 1 only. The hold stage routes the
 whole design again whenever it changes a cell, which costs about 30 minutes,
 because the router on the routed database stopped on untouched pins. The
 ports close at edge n+3 after a reset pin's fall between edges n-1 and n, as

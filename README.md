@@ -27,12 +27,15 @@ revision tie cells magenta, grown to show), and `runs/routed_layout.png` the
 routed metal (M4 to M7) of run 38, release 1.5.
 
 **Status: release 1.5 built (run 38) and signed off (SIGNOFF PASS, run 39);
-`signoff run --release` not yet run on it.** Run 38 is the closing build in a
+`signoff run --release` on it passed (run 40, commit `f1c9d1e`).** Run 38 is the closing build in a
 clean clone whose flow ran from the hold stage on the inputs of commit
 `3503605` (the stages before it, run 35, at commit `5cad8ad` with the same
 inputs). Its recorded whole sign-off run 39 ends **SIGNOFF PASS** with 28
 checks passed and none pending, and every project check of `make signoff`
-passes. The figures of this page are from runs 38 and 39.
+passes. `signoff run --release` on the same build at commit `f1c9d1e` (run
+40) ends SIGNOFF PASS with 29 checks passed, the record check among them (17
+of 17 figures within 2% of run 39's), and **release 1.5** is that commit. The
+figures of this page are from runs 38 and 39.
 
 Release 1.5 (`runs/release_1_5.rst`) is a new full layout, every mask new,
 built from sources that carry release 1.4's two values (revision 0x02, so the
@@ -181,7 +184,6 @@ redone only when the content of its inputs changes.
   release 1.4 was signed off only on the rebuilt base and not released. Its
   findings (M1 cannot be held, corner spacings against held shapes, the
   one-corner endpoint comparison) are in `runs/release_1_4.rst`.
-- `signoff run --release` has not been run on release 1.5.
 - CI passed in 11.0 minutes on a clean clone of commit `edbcdd5` with an empty
   home folder, beside run 38's hold stage.
 
